@@ -109,12 +109,23 @@ module pse_exchange_port (
   assign land_addr = exchange_phase ? landing_addr : {1'b0, in_index[9:0]};
   assign land_data = in_data;
 
+  // Assertions start after the first reset, because a netlist simulation starts its registers at
+  // random values and the reset takes a few cycles to arrive here. Synthesis drops this flop with
+  // the assertions that read it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // All partitions read in the same cycle, so the word landing here left its sender in the cycle of
   // our own read of the landing slot. The sender's slot, sent as the index, differs from ours only in
   // the destination field (bits 9:7), which holds our part_id there, because the bank-select bits 2:0
   // depend on the round and the step but not on the destination.
   always_ff @(posedge clk) begin
-    if (rst_n && exchange_phase) begin
+    if (reset_seen && rst_n && exchange_phase) begin
       assert (in_valid == landing_due[LANDING_STAGES-1]);
       assert (!in_valid || in_index == {landing_addr[10], part_id, landing_addr[6:0]});
       assert (held_empty);
