@@ -44,10 +44,18 @@ set_output_delay {*}$core_clock -max 470 [get_ports pass_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports pass_out*]
 
 # scan chain ends, south edge
-set_input_delay {*}$core_clock -max 375 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 375 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# The stitcher gives each clock chains of its own, numbered in the order of the clocks' names
+# (clk, then reg_clk), so chain 15 is reg_clk's and chains 0 to 14 are clk's.
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_clock -max 375 $clk_scan_in
+set_input_delay {*}$core_clock -min 0 $clk_scan_in
+set_output_delay {*}$core_clock -max 375 $clk_scan_out
+set_output_delay {*}$core_clock -min 0 $clk_scan_out
+set_input_delay {*}$port_clock -max 375 [get_ports {scan_in[15]}]
+set_input_delay {*}$port_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$port_clock -max 375 [get_ports {scan_out[15]}]
+set_output_delay {*}$port_clock -min 0 [get_ports {scan_out[15]}]
 
 # Inside a partition, scan_in reaches only the SI pins of its chain heads, whose SE is scan_en and
 # held at 0 here, so no register samples it in mission mode. The partition's timing view keeps the

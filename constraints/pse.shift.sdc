@@ -28,19 +28,23 @@ set port_clock [at_mean_arrival reg_clk]
 set pin_budget [expr {0.4 * 10000}]
 
 # core clock pins
-set core_inputs [get_ports {chg_valid chg_data* pot_ready pass_in* scan_in*}]
+# The stitcher gives each clock chains of its own, numbered in the order of the clocks' names
+# (clk, then reg_clk), so chain 15 is reg_clk's and chains 0 to 14 are clk's.
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set core_inputs [concat [get_ports {chg_valid chg_data* pot_ready pass_in*}] $clk_scan_in]
 set_input_delay {*}$core_clock -max $pin_budget $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
-set core_outputs [get_ports {chg_ready pot_valid pot_data* pass_out* scan_out*}]
+set core_outputs [concat [get_ports {chg_ready pot_valid pot_data* pass_out*}] $clk_scan_out]
 set_output_delay {*}$core_clock -max $pin_budget $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
-# register port pins
-set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+# register port pins, with the ends of reg_clk's chain
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[15]}]
 set_input_delay {*}$port_clock -max $pin_budget $register_inputs
 set_input_delay {*}$port_clock -min 0 $register_inputs
-set_output_delay {*}$port_clock -max $pin_budget [get_ports {reg_ack reg_rdata*}]
-set_output_delay {*}$port_clock -min 0 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$port_clock -max $pin_budget [get_ports {reg_ack reg_rdata* scan_out[15]}]
+set_output_delay {*}$port_clock -min 0 [get_ports {reg_ack reg_rdata* scan_out[15]}]
 
 # reset pins
 # Both resets are asserted asynchronously and enter a two-flop synchronizer of their own clock,
