@@ -43,6 +43,12 @@ lef = "build/pse_partition/views/pse_partition.lef"
 gds = "build/pse_partition/6_final.gds"
 lib = { slow = "build/pse_partition/views/pse_partition_slow.lib", typical = "build/pse_partition/views/pse_partition_typical.lib", fast = "build/pse_partition/views/pse_partition_fast.lib" }
 
+# register port
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every writable register is 16 bits or narrower, and bits a register does not define ignore writes (interface, register map)"
+
 # resets
 [[crossing]]
 scheme = "reset"
