@@ -42,14 +42,16 @@ set tap_distance 25
 
 # Power grid
 # M5 and M6 straps run in the spine only, M7 joins the partitions' M6 pins to M8, and M8 and M9
-# carry power over the whole die on the 40 um bump pitch of each rail.
+# carry power over the whole die on the 40 um bump pitch of each rail. The offset puts the VDD
+# straps' centres at 20 + 40k um from the die's origin and the VSS straps' at 40 + 40k, under the
+# bump columns and rows that scripts/bump_sources.py writes for sign-off (core origin 1.08 um).
 set grid_pin_layers M9
 set grid_straps {
   M5 0.12 0.072 5.4 0.3
   M6 0.288 0.096 5.4 0.513
   M7 0.544 0.256 10.8 1.0
-  M8 1.6 18.4 40.0 2.0
-  M9 1.6 18.4 40.0 2.0
+  M8 1.6 18.4 40.0 18.92
+  M9 1.6 18.4 40.0 18.92
 }
 set grid_connects {
   {-layers {M1 M2}}
