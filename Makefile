@@ -21,7 +21,7 @@ LIB := flow/lib/kit.tcl flow/lib/flow.tcl
 RUN_OPENROAD := $(OPENROAD) -no_init -exit
 
 .PHONY: all ci synth-partition floorplan-partition gpl-partition place-partition cts-partition \
-	route-partition views-partition synth-top floorplan-top gpl-top place-top cts-top route-top \
+	grt-partition repair-partition route-partition views-partition synth-top floorplan-top gpl-top place-top cts-top grt-top repair-top route-top \
 	final-partition final-top gds-partition gds-top clean
 
 all: place-partition place-top
@@ -71,9 +71,21 @@ cts-$(1): place-$(1)
 	  --outputs $$($(1)_dir)/5_1_cts.odb $$($(1)_dir)/5_1_cts.rpt \
 	  -- $(RUN_OPENROAD) flow/cts.tcl
 
-route-$(1): cts-$(1)
+grt-$(1): cts-$(1)
+	@$$($(1)_env) $(STAMP) $$($(1)_dir)/5_2_grt.stamp $(ENV_KEYS) --log $$($(1)_dir)/logs/5_2_grt.log \
+	  --inputs $$($(1)_dir)/5_1_cts.odb $$($(1)_sdc) $(LIB) $(5) flow/grt.tcl flow/$(2)/setup.tcl \
+	  --outputs $$($(1)_dir)/5_2_grt.odb $$($(1)_dir)/5_2_grt.rpt \
+	  -- $(RUN_OPENROAD) flow/grt.tcl
+
+repair-$(1): grt-$(1)
+	@$$($(1)_env) $(STAMP) $$($(1)_dir)/5_2_repair.stamp $(ENV_KEYS) --log $$($(1)_dir)/logs/5_2_repair.log \
+	  --inputs $$($(1)_dir)/5_2_grt.odb $$($(1)_sdc) $$($(1)_sdc_shift) $(LIB) $(5) flow/repair.tcl flow/$(2)/setup.tcl \
+	  --outputs $$($(1)_dir)/5_2_repair.odb $$($(1)_dir)/5_2_repair.rpt \
+	  -- $(RUN_OPENROAD) flow/repair.tcl
+
+route-$(1): repair-$(1)
 	@$$($(1)_env) $(STAMP) $$($(1)_dir)/5_2_route.stamp $(ENV_KEYS) --log $$($(1)_dir)/logs/5_2_route.log \
-	  --inputs $$($(1)_dir)/5_1_cts.odb $$($(1)_sdc) $$($(1)_sdc_shift) $(LIB) $(5) flow/route.tcl flow/$(2)/setup.tcl \
+	  --inputs $$($(1)_dir)/5_2_repair.odb $$($(1)_sdc) $(LIB) $(5) flow/route.tcl flow/$(2)/setup.tcl \
 	  --outputs $$($(1)_dir)/5_2_route.odb $$($(1)_dir)/5_2_route.rpt \
 	  -- $(RUN_OPENROAD) flow/route.tcl
 

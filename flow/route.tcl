@@ -1,8 +1,8 @@
-# Routing stage: global and detailed routing of the clock-built database
+# Routing stage: global and detailed routing of the repaired database, routed afresh
 source flow/lib/flow.tcl
 
 set ::clock_tree_built 1
-open_stage 5_1_cts
+open_stage 5_2_repair
 
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_iterations 30 -congestion_report_file $build/5_2_route.congestion.rpt
@@ -10,10 +10,6 @@ estimate_parasitics -global_routing
 puts [format "setup_wns_slow_ps %.1f" [sta::worst_slack -max -corner slow]]
 puts [format "hold_wns_fast_ps %.1f" [sta::worst_slack -min -corner fast]]
 
-# Timing is repaired at the clock tree stage only. Repair on global-route parasitics stopped in
-# the incremental router at both levels (GRT-0229 in the partition, GRT-0228 at the top, an edge
-# usage of about 65,535 against a limit of 3,300), so the misses that routing adds are left to an
-# ECO on the routed database.
 detailed_route -output_drc $build/5_2_route.drc.rpt -droute_end_iter 64 -verbose 0
 set violations [detailed_route_num_drvs]
 

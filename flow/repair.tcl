@@ -1,0 +1,77 @@
+# Repair stage: setup, hold and electrical repair on the global router's parasitics
+#
+# The resizer's own incremental global routing stopped at both levels (GRT-0229 in the partition,
+# GRT-0228 at the top: an edge usage of about 65,535 against a limit of 3,300), so the global
+# route's parasitics are read here as SPEF in a session of their own. Nets that repair changes
+# fall back to placement estimates, and the route stage then routes the repaired database afresh.
+source flow/lib/flow.tcl
+
+set ::clock_tree_built 1
+open_stage 5_2_grt
+
+# The global router writes one SPEF a corner when several are loaded
+proc spef_of {file corner} {
+  set root [file rootname $file]
+  set ext [file extension $file]
+  foreach candidate [list ${root}_$corner$ext ${root}-$corner$ext $file] {
+    if {[file exists $candidate]} {
+      return $candidate
+    }
+  }
+  utl::error FLW 7 "no parasitics for corner $corner beside $file"
+}
+
+proc read_route_parasitics {} {
+  global build
+  estimate_parasitics -placement
+  foreach corner $::loaded_corners {
+    read_spef -corner $corner [spef_of $build/5_2_grt.spef $corner]
+  }
+}
+read_route_parasitics
+report_stage 5_2_grt_read
+
+# Scan enable and test mode are constant under every SDC; repair_design buffers them with the
+# case analysis lifted, as at the clock tree stage. Where the level bounds wire length (the top's
+# scan and reset wires cross a partition), that bound holds here too: without it a 280 um wire to
+# scan_out[13] kept one BUFx16f and 797 ps of slew at the pin.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set design_args {-slew_margin 10 -cap_margin 10}
+if {[info exists max_wire_length]} {
+  lappend design_args -max_wire_length $max_wire_length
+}
+with_synchronizers_released {
+  repair_design {*}$design_args
+}
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+with_synchronizers_released {
+  repair_timing -setup -repair_tns 100
+}
+
+# Hold in both modes, shift first (see the clock tree stage)
+foreach sdc [list $sdc_shift $sdc_func] {
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+  with_synchronizers_released {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+}
+
+# Hold buffers lengthen a few setup paths, which get one more pass
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+with_synchronizers_released {
+  repair_timing -setup -repair_tns 100 -skip_pin_swap
+}
+detailed_placement
+check_placement -verbose
+
+connect_supplies
+check_supplies
+check_synchronizers
+check_constraints
+save_stage 5_2_repair
+report_stage 5_2_repair
+report_checks -corner slow -path_delay max -fields {slew cap fanout}
+report_checks -corner fast -path_delay min -fields {slew cap fanout}
