@@ -14,10 +14,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Five clock gates split the tree into gated and free branches. The first routed database had
+# 141 ps of skew and 67.8 ps between its port registers (at most 46.9), so the builder keeps the
+# same number of levels below each gate (-balance_levels).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-  -apply_ndr none
+  -balance_levels -apply_ndr none
 
 # The net that a clock buffer's tree hangs from, up through buffers only
 proc tree_root {inst} {
@@ -37,8 +40,58 @@ proc tree_root {inst} {
   return NULL
 }
 
-# Each SRAM hangs on the nearest leaf buffer of its own net's tree. A leaf of a gated tree
-# would clock it only when that gate is open.
+# A leaf buffer that legalization pushed away from its sinks (out of an SRAM column the tree's
+# branch point fell in) drives a long leaf wire: 80 um and 334 ps of slew at TT on the Green
+# store's write registers in the first routed database. Such a leaf goes back to its sinks'
+# centre where that lies outside every macro; detailed placement legalizes it later.
+proc macro_at {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  set cx [expr {round($sum_x / $sinks)}]
+  set cy [expr {round($sum_y / $sinks)}]
+  lassign [$inst getLocation] bx by
+  if {abs($bx - $cx) + abs($by - $cy) > 15 * $dbu && ![macro_at $cx $cy]} {
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "leaf buffers moved to their sinks: $moved"
+
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the same net as the
+# nearest leaf buffer of its own net's tree (a leaf of a gated tree would clock it only when
+# that gate is open). Hung on that leaf directly, an SRAM 86 um away was clocked 543 ps after
+# the root with 315 ps of slew in the first routed database.
+set sram_buffer BUFx4_ASAP7_75t_L
+set index 0
 foreach {clock_pin root_net} $sram_clocks {
   lassign [$clock_pin getAvgXY] found x y
   set best ""
@@ -57,5 +110,18 @@ foreach {clock_pin root_net} $sram_clocks {
   if {$best eq ""} {
     utl::error FLW 6 "no leaf buffer of [$root_net getName] for [[$clock_pin getInst] getName]"
   }
-  $clock_pin connect [[$best findITerm Y] getNet]
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  # The pins face the channel: east of a mirrored SRAM, west of an unmirrored one
+  set macro [$clock_pin getInst]
+  set offset [expr {[$macro getOrient] eq "MY" ? round(0.5 * $dbu) : -round(2.0 * $dbu)}]
+  $buffer setLocation [expr {$x + $offset}] $y
+  $buffer setPlacementStatus PLACED
+  incr index
 }
+puts "SRAM clock buffers: $index"
