@@ -21,7 +21,7 @@ LIB := flow/lib/kit.tcl flow/lib/flow.tcl
 RUN_OPENROAD := $(OPENROAD) -no_init -exit
 
 .PHONY: all ci synth-partition floorplan-partition gpl-partition place-partition cts-partition \
-	grt-partition repair-partition route-partition views-partition synth-top floorplan-top gpl-top place-top cts-top grt-top repair-top route-top \
+	grt-partition repair-partition grt2-partition repair2-partition route-partition views-partition synth-top floorplan-top gpl-top place-top cts-top grt-top repair-top grt2-top repair2-top route-top \
 	final-partition final-top gds-partition gds-top clean
 
 all: place-partition place-top
@@ -83,9 +83,25 @@ repair-$(1): grt-$(1)
 	  --outputs $$($(1)_dir)/5_2_repair.odb $$($(1)_dir)/5_2_repair.rpt \
 	  -- $(RUN_OPENROAD) flow/repair.tcl
 
-route-$(1): repair-$(1)
+# A second round of global routing and repair: at the first round's estimates the partition
+# stood at +0.1 ps, and at -158.1 ps once routed again.
+grt2-$(1): repair-$(1)
+	@$$($(1)_env) FLOW_FROM=5_2_repair FLOW_TO=5_2_grt2 $(STAMP) $$($(1)_dir)/5_2_grt2.stamp $(ENV_KEYS) FLOW_FROM FLOW_TO \
+	  --log $$($(1)_dir)/logs/5_2_grt2.log \
+	  --inputs $$($(1)_dir)/5_2_repair.odb $$($(1)_sdc) $(LIB) $(5) flow/grt.tcl flow/$(2)/setup.tcl \
+	  --outputs $$($(1)_dir)/5_2_grt2.odb $$($(1)_dir)/5_2_grt2.rpt \
+	  -- $(RUN_OPENROAD) flow/grt.tcl
+
+repair2-$(1): grt2-$(1)
+	@$$($(1)_env) FLOW_FROM=5_2_grt2 FLOW_TO=5_2_repair2 $(STAMP) $$($(1)_dir)/5_2_repair2.stamp $(ENV_KEYS) FLOW_FROM FLOW_TO \
+	  --log $$($(1)_dir)/logs/5_2_repair2.log \
+	  --inputs $$($(1)_dir)/5_2_grt2.odb $$($(1)_sdc) $$($(1)_sdc_shift) $(LIB) $(5) flow/repair.tcl flow/$(2)/setup.tcl \
+	  --outputs $$($(1)_dir)/5_2_repair2.odb $$($(1)_dir)/5_2_repair2.rpt \
+	  -- $(RUN_OPENROAD) flow/repair.tcl
+
+route-$(1): repair2-$(1)
 	@$$($(1)_env) $(STAMP) $$($(1)_dir)/5_2_route.stamp $(ENV_KEYS) --log $$($(1)_dir)/logs/5_2_route.log \
-	  --inputs $$($(1)_dir)/5_2_repair.odb $$($(1)_sdc) $(LIB) $(5) flow/route.tcl flow/$(2)/setup.tcl \
+	  --inputs $$($(1)_dir)/5_2_repair2.odb $$($(1)_sdc) $(LIB) $(5) flow/route.tcl flow/$(2)/setup.tcl \
 	  --outputs $$($(1)_dir)/5_2_route.odb $$($(1)_dir)/5_2_route.rpt \
 	  -- $(RUN_OPENROAD) flow/route.tcl
 

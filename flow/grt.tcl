@@ -1,16 +1,20 @@
 # Global routing stage: routes the clock-built database and writes its parasitics for repair
 source flow/lib/flow.tcl
 
+# The first pass routes the clock-built database; a second pass (FLOW_FROM, FLOW_TO) routes the
+# repaired one again, so that repair sees the routes of its own buffers too.
+set from [expr {[info exists ::env(FLOW_FROM)] ? $::env(FLOW_FROM) : "5_1_cts"}]
+set to [expr {[info exists ::env(FLOW_TO)] ? $::env(FLOW_TO) : "5_2_grt"}]
 set ::clock_tree_built 1
-open_stage 5_1_cts
+open_stage $from
 
 # These routes only give repair its parasitics; the route stage routes afresh and must be free of
 # overflow. A few overflowed edges here (two of one track each at the partition's clock pin) are
 # let through.
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_route -congestion_iterations 30 -congestion_report_file $build/5_2_grt.congestion.rpt \
+global_route -congestion_iterations 30 -congestion_report_file $build/$to.congestion.rpt \
   -allow_congestion
-estimate_parasitics -global_routing -spef_file $build/5_2_grt.spef
+estimate_parasitics -global_routing -spef_file $build/$to.spef
 
-save_stage 5_2_grt
-report_stage 5_2_grt
+save_stage $to
+report_stage $to

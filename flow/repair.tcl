@@ -6,8 +6,11 @@
 # fall back to placement estimates, and the route stage then routes the repaired database afresh.
 source flow/lib/flow.tcl
 
+# Stages of the first pass by default; the second pass names its own (FLOW_FROM, FLOW_TO)
+set from [expr {[info exists ::env(FLOW_FROM)] ? $::env(FLOW_FROM) : "5_2_grt"}]
+set to [expr {[info exists ::env(FLOW_TO)] ? $::env(FLOW_TO) : "5_2_repair"}]
 set ::clock_tree_built 1
-open_stage 5_2_grt
+open_stage $from
 
 # The global router writes one SPEF a corner when several are loaded
 proc spef_of {file corner} {
@@ -22,14 +25,14 @@ proc spef_of {file corner} {
 }
 
 proc read_route_parasitics {} {
-  global build
+  global build from
   estimate_parasitics -placement
   foreach corner $::loaded_corners {
-    read_spef -corner $corner [spef_of $build/5_2_grt.spef $corner]
+    read_spef -corner $corner [spef_of $build/$from.spef $corner]
   }
 }
 read_route_parasitics
-report_stage 5_2_grt_read
+report_stage ${from}_read
 
 # Scan enable and test mode are constant under every SDC; repair_design buffers them with the
 # case analysis lifted, as at the clock tree stage. Where the level bounds wire length (the top's
@@ -71,7 +74,7 @@ connect_supplies
 check_supplies
 check_synchronizers
 check_constraints
-save_stage 5_2_repair
-report_stage 5_2_repair
+save_stage $to
+report_stage $to
 report_checks -corner slow -path_delay max -fields {slew cap fanout}
 report_checks -corner fast -path_delay min -fields {slew cap fanout}

@@ -2,9 +2,13 @@
 source flow/lib/flow.tcl
 
 set ::clock_tree_built 1
-open_stage 5_2_repair
+open_stage 5_2_repair2
 
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+# The partition's global route reserves 20% of each layer's tracks for detailed routing rather
+# than the 25% its other stages estimate with: at 25% the repaired partition overflowed two edges
+# by one track each beside its clock pin (GRT-0116), where GRT-0704 suggested 22%.
+set route_adjustment [dict get {pse_partition 0.20 pse 0.25} $level]
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_iterations 30 -congestion_report_file $build/5_2_route.congestion.rpt
 estimate_parasitics -global_routing
 puts [format "setup_wns_slow_ps %.1f" [sta::worst_slack -max -corner slow]]
