@@ -195,6 +195,30 @@ proc connect_chain {chain members order} {
     set members [lreverse $members]
   }
 
+  # A chain that would end on a block's segment ends on its own flop nearest the scan_out pin.
+  # The block's path to its scan_out pin takes most of the pin's mission budget (475 of 637 ps at
+  # SS in the partition), which left the top's wire to the south edge 110 ps short.
+  if {[lindex $members end 0] eq "segment"} {
+    set nearest -1
+    set nearest_distance 1e18
+    set index 0
+    foreach member $members {
+      if {[lindex $member 0] eq "flop"} {
+        set distance [location_distance [member_location $member] [$out_box xMin] [$out_box yMin]]
+        if {$distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+        }
+      }
+      incr index
+    }
+    if {$nearest >= 0} {
+      set last [lindex $members $nearest]
+      set members [lreplace $members $nearest $nearest]
+      lappend members $last
+    }
+  }
+
   set in_term [$block findBTerm "scan_in\[$chain\]"]
   set head [odb::dbNet_create $block "scan_chain_${chain}_in"]
   scan_port_buffer "scan_in_buffer_$chain" [$in_term getNet] $head [member_location [lindex $members 0]]
@@ -299,7 +323,9 @@ proc stitch_chains_with_blocks {chain_count stripe block_lengths block_clock} {
         incr weight [member_weight $segment]
       }
       lappend groups $group
-      lappend quotas [expr {max(0.0, $target - $weight)}]
+      # A chain of segments alone would end on a block's scan_out pin (see connect_chain), so each
+      # chain is given at least a couple of the level's own flops
+      lappend quotas [expr {max(2.0, $target - $weight)}]
     }
     set quota_sum [tcl::mathop::+ 0.0 {*}$quotas]
     set given 0
