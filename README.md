@@ -11,13 +11,14 @@ its Green's factor, transforms back and streams out 16,384 potentials in 35,431 
 The routed top above (728.1 x 372.9 um core, commit 5234b52) is drawn by `scripts/layout_picture.py`
 from `build/pse/6_final.odb`. The partitions' pins face the spine, which holds all of the top's logic.
 
-**Status: not signed off.** Both levels have been taken to a routed database and a GDS, and
-`signoff run` has run in full on each. Both runs fail (figures below, every miss in
-`signoff/pending`): the partition on setup (-607.5 ps at SS), hold, clock slew and skew, slew and a
-few routing markers; the top on setup, hold, clock skew, slew and gate-level runs, and its IR drop
-was not computed. The top was placed with the views of an earlier partition database and signed off
-against the rebuilt one's (runs/2026-12-24-top-route.rst). The RTL is frozen at commit
-dd28a60: later RTL changes need a reason from a report, a review or a failing test.
+**Status: not signed off.** The second pass (runs/2026-12-24-second-pass.rst, commit 3f23654)
+rebuilt both levels with two rounds of repair on global-route parasitics. The partition's whole
+`signoff run` is OPEN (every miss in `signoff/pending`): setup -340.7 ps at SS, hold met, port skew
+74.4 ps on 2 of 201 port registers, 426 slew pins, 6 router markers, the rtl check's name pairing and
+gate-level runs from start state seed3. The top was rebuilt to a GDS (final stage -178.3 ps setup,
+-16.4 ps hold) but its whole sign-off run was not repeated, so its figures and pending rows below are
+still the first pass's. The RTL is frozen at commit dd28a60; the one later change (the exchange port's
+assertion guard, b1ffde2) answers the top's failing gate-level runs.
 
 ## Targets and measured results
 
@@ -34,15 +35,16 @@ dd28a60: later RTL changes need a reason from a report, a review or a failing te
 | placed setup slack at SS, partition | no worse than -47 ps | -0.7 ps (TNS -1.1 ps) | met | `make place-partition`, b3e182d |
 | placed setup slack at SS, top | no worse than -47 ps | -7.0 ps (TNS -17 ps) with the placed partition's views; -48.8 ps with the routed partition's views | met with the placed views (estimate), 1.8 ps short with the routed ones | `make place-top`, 6ff073d and dd28a60; runs/2026-12-24-top-place.rst |
 | scan chains | 4 per partition, 16 at the top, within 10% | partition 757 to 758; top clk chains 2,058 to 2,272 (9.4%), and one reg_clk chain of all 71 reg_clk flops | met | `scripts/check_floorplan.py`, dd28a60 (2,038 to 2,272 at 6ff073d) |
-| partition routed, setup / hold | 0 / 0 | -607.5 ps at SS / -73.9 ps at FF (1,465 and 79 endpoints) | open | `signoff run signoff/pse_partition.toml`, 5234b52; runs/2026-12-24-partition-first-signoff.rst |
-| partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | 67.8 ps; 334 ps on 93 pins; insertion 277 to 512 ps, skew 236 ps (own report) | open | same run; `scripts/clock_report.py` |
-| partition power, IR drop | IR at most 0.6% (the partition's share) | 88.9 mW (74.2 mW in SRAMs), 0.48% | met | same run |
+| partition routed, setup / hold | 0 / 0 | -340.7 ps at SS (352 endpoints) / +8.4 ps at FF | open (setup) | `signoff run signoff/pse_partition.toml --record`, 3f23654; runs/2026-12-24-second-pass.rst |
+| partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | 74.4 ps (2 of 201 port registers); 48.4 ps | open (port skew) | same run |
+| partition power, IR drop | IR at most 0.6% (the partition's share) | 89.0 mW (74.2 mW in SRAMs), 0.47% | met | same run |
 | partition DRC, LVS, routing | clean | DRC and LVS pass; router leaves 6 M4 spacing markers at SRAM pins | open (routing) | same run |
-| partition gate-level runs | every run from every start | synthesized netlist passes; final netlist fails from start state seed3 (potential port assertion) | open | same run |
+| partition gate-level runs | every run from every start | final netlist passes; synthesized netlist fails from start state seed3 (the top's potential-port assertion, set off by a random reset-synchronizer start) | open | same run |
 | SLVT share | at most 25% | partition 2.7%, top 0.6% (routed) | met | `scripts/slvt_share.py`, 5234b52 |
 | scan shift through every chain | every chain | partition 4 of 4, top 16 of 16, both routed | met | `scripts/scan_shift_sim.py`, 5234b52 |
 | four-state outputs after reset | no unknown control output | all known in 441 cycles | met | `scripts/four_state_sim.sh`, dd28a60 |
-| top routed, setup / hold | 0 / 0 | -171.4 ps at SS (542 endpoints), scan_out -236.1 ps in mission mode; hold -42.9 ps at FF, -72.9 ps in shift | open | `signoff run signoff/pse.toml`, placed dd28a60, tree 7e2d149, routed 5234b52; runs/2026-12-24-top-route.rst |
+| top routed, flow's own extracted timing | 0 / 0 | -178.3 ps / -16.4 ps at the final stage; sign-off not re-run | open | `make gds-top`, 3f23654; runs/2026-12-24-second-pass.rst |
+| top routed, setup / hold (first pass) | 0 / 0 | -171.4 ps at SS (542 endpoints), scan_out -236.1 ps in mission mode; hold -42.9 ps at FF, -72.9 ps in shift | open | `signoff run signoff/pse.toml`, placed dd28a60, tree 7e2d149, routed 5234b52; runs/2026-12-24-top-route.rst |
 | top clocks | port skew 46.9 ps | 122.6 ps (potential port slots); insertion 408 to 691 ps, skew 283 ps, partition pins 413 to 438 ps (own report) | open | same run; `scripts/clock_report.py` |
 | top IR drop, and the two levels added | 2.5% | not computed: the bump points miss the M9 straps | open | same run; `scripts/ir_flat_sum.py` |
 | flat timing, all eight partitions | 0 | func setup -614.3 ps, hold -98.2 ps at SS; shift hold -53.0 ps at FF | open | `scripts/flat_timing.sh` on both runs, 5234b52 |
