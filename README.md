@@ -8,7 +8,7 @@ its Green's factor, transforms back and streams out 16,384 potentials in 35,431 
 
 ![Routed top: eight partitions (violet) in two rows, the spine's logic (blue) and flops (orange)](doc/images/pse_top_routed.png)
 
-The routed top above (728.1 x 372.9 um core, commit 5234b52) is drawn by `scripts/layout_picture.py`
+The routed top above (728.1 x 372.9 um core, commit 3f23654) is drawn by `scripts/layout_picture.py`
 from `build/pse/6_final.odb`. The partitions' pins face the spine, which holds all of the top's logic.
 
 **Status: not signed off.** The second pass (runs/2026-12-24-second-pass.rst, commit 3f23654)
