@@ -23,6 +23,12 @@ top         placed     dd28a60      -48.8     -77        -22.1      0.0986     n
 top         clock tree dd28a60      -967.4    -359,274   -145.7     --         not run   0.7%  8,133 um2    (views' insertion delay; stopped)
 top         clock tree 7e2d149      -367.6    -3,316     5.1        --         not run   0.6%  7,480 um2    2026-12-24-top-route
 top         routed     5234b52      -234.1    -28,747    -42.9      --         0         0.6%  7,480 um2    2026-12-24-top-route
+partition   clock tree 3f23654 (8)  -13.8     -353       4.0        --         not run   2.9%  4,915 um2    2026-12-24-second-pass
+partition   repair2    3f23654 (8)  0.0       0          15.0       --         not run   3.6%  5,023 um2    2026-12-24-second-pass
+partition   routed     3f23654 (8)  -340.7    -28,754    -9.0       --         6         3.1%  5,023 um2    2026-12-24-second-pass
+partition   sign-off   3f23654 (8)  -340.7    -27,350    8.4        --         6         3.1%  5,023 um2    2026-12-24-second-pass
+top         repair2    3f23654      -81.2     -686       -7.6       --         not run   1.8%  7,715 um2    2026-12-24-second-pass
+top         routed     3f23654      -178.3    -22,499    -16.4      --         0         1.7%  7,715 um2    2026-12-24-second-pass (sign-off not run)
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
 
 Hold figures of placed rows are before the clock tree and before hold repair. Sign-off rows give the
