@@ -135,12 +135,14 @@ PARTITION_TYPICAL := $(PARTITION_VIEWS)/pse_partition_typical.lib
 
 FAKERAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
-# The partition's final stage follows one round of post-route repair on extracted parasitics
-# (flow/route_eco.tcl); a second round gained 3 ps. The top goes from routing straight to it.
+# Both levels' final stages follow one round of post-route repair on extracted parasitics
+# (flow/route_eco.tcl); a second round gained 3 ps in the partition. At the top, the routed
+# database of commit c28d0f4 read 811 pins over the slew limit at sign-off, on high-fanout selects
+# and port wires whose routed length the repair stages had not seen.
 final_from_partition := eco
 final_stage_partition := 5_3_eco
-final_from_top := route
-final_stage_top := 5_2_route
+final_from_top := eco
+final_stage_top := 5_3_eco
 
 $(eval $(call level_rules,partition,pse_partition,$(RTL)/common $(RTL)/partition,,,$(FAKERAM_LEFS)))
 $(eval $(call level_rules,top,pse,$(RTL),views-partition,$(PARTITION_VIEW_FILES) $(BUILD)/pse_partition/scan_chains.txt,\

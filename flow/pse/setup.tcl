@@ -45,16 +45,21 @@ set tap_distance 25
 
 # Power grid
 # M5 and M6 straps run in the spine only, M7 joins the partitions' M6 pins to M8, and M8 and M9
-# carry power over the whole die on the 40 um bump pitch of each rail. The offset puts the VSS
-# straps' centres at 20 + 40k um from the die's origin and the VDD straps' at 40 + 40k, under the
-# bump columns and rows that scripts/bump_sources.py writes for sign-off (core origin 1.08 um).
+# carry power over the whole die. Each partition draws its 127 mA at its pins' centre line, so the
+# current crosses sideways through the partitions' M6 pins and the top's M8: on the 40 um bump
+# pitch alone (one 1.6 um strap a rail) the top read 7.7% of drop at the partitions' pins. M8 and
+# M9 now carry a strap of each rail every 8 um, and M7 stands on fifteen places across each
+# partition's width (11.427 um), which read 3.0% on a copy of the routed top. The offsets count
+# from the core's origin (1.08 um) and put the VSS straps' lower edges at 4 + 8k um from the die's
+# origin and the VDD straps' at 8 + 8k, so the bump columns and rows that scripts/bump_sources.py
+# writes for sign-off (VSS at 20 + 40k um, VDD at 40 + 40k) stay on their own rail's straps.
 set grid_pin_layers M9
 set grid_straps {
   M5 0.12 0.072 5.4 0.3
   M6 0.288 0.096 5.4 0.513
-  M7 0.544 0.256 10.8 1.0
-  M8 1.6 18.4 40.0 18.92
-  M9 1.6 18.4 40.0 18.92
+  M7 0.544 0.256 11.427 9.998
+  M8 1.6 2.4 8.0 2.92
+  M9 1.6 2.4 8.0 2.92
 }
 set grid_connects {
   {-layers {M1 M2}}
