@@ -58,9 +58,11 @@ set_output_delay {*}$port_clock -max 375 [get_ports {scan_out[15]}]
 set_output_delay {*}$port_clock -min 0 [get_ports {scan_out[15]}]
 
 # Inside a partition, scan_in reaches only the SI pins of its chain heads, whose SE is scan_en and
-# held at 0 here, so no register samples it in mission mode. The partition's timing view keeps the
-# setup check, so paths into these pins are cut here; the shift SDC times them.
-set_false_path -to [get_pins u_part*/scan_in*]
+# held at 0 here, so no register samples it in mission mode. Paths through these pins are cut here;
+# the shift SDC times them. The cut names them with -through, so that it holds both where a
+# partition is a timing view (whose mission-mode view has no check at scan_in) and in flat timing,
+# where they are hierarchical pins and -to matched no endpoint.
+set_false_path -through [get_pins u_part*/scan_in*]
 
 # register port, south edge, 45% of reg_clk
 set register_budget [expr {0.45 * 4000}]
