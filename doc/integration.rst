@@ -51,7 +51,10 @@ In mission mode the top's SDC cuts every path into the partitions' scan_in pins.
 scan_in drives only the SI pins of its four chain heads, whose SE is scan_en, and scan_en is held at
 0 in that mode, so no register samples scan_in. The kit's scan flop keeps its SI setup and hold
 checks whatever SE is, which is why the partition's timing view still shows them. The shift SDC times
-these paths.
+these paths. ``scripts/flat_timing.sh`` proves the cut on the flat netlist of both levels: every
+register that a partition's scan_in pin reaches takes it at SI, with SE at 0 under the mission SDC's
+case analysis (``scan_in_cut.rpt``). The same proof run under the shift SDC finds all 32 pins
+sampled and must fail there, which it did on the trial top of commit c28d0f4.
 
 Resets
 ======

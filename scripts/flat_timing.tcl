@@ -79,6 +79,50 @@ if {$misses > 0} {
 }
 set_propagated_clock [all_clocks]
 
+# Proof of the mission SDC's cut through the partitions' scan_in pins
+# The cut stands if every register that a partition's scan_in pin reaches takes it only at SI, and
+# that register's SE is held at 0 by the mode's case analysis, so no register samples scan_in. In
+# func mode the proof must hold. In shift mode scan_en is 1, the same proof must find every chain
+# head sampling scan_in, and a proof that still held there would prove nothing, so that fails too.
+proc scan_in_cut_misses {} {
+  set misses {}
+  set pins [get_pins -quiet u_part*/scan_in*]
+  if {[llength $pins] != 32} {
+    lappend misses "[llength $pins] partition scan_in pins found, not 32"
+  }
+  foreach pin $pins {
+    set ends [get_fanout -from $pin -endpoints_only -flat]
+    if {[llength $ends] == 0} {
+      lappend misses "[get_full_name $pin] reaches no register"
+    }
+    foreach end $ends {
+      set name [get_full_name $end]
+      if {![string match */SI $name]} {
+        lappend misses "[get_full_name $pin] reaches $name, which is no SI pin"
+        continue
+      }
+      set enable [get_pins -quiet "[string range $name 0 end-3]/SE"]
+      if {[llength $enable] != 1 || [sta::pin_sim_logic_value $enable] ne "0"} {
+        lappend misses "[get_full_name $pin] reaches $name, whose SE is not held at 0"
+      }
+    }
+  }
+  return $misses
+}
+set cut_misses [scan_in_cut_misses]
+set handle [open $out/scan_in_cut.rpt w]
+puts $handle "scan_in cut proof, mode $mode: [llength $cut_misses] misses"
+foreach miss $cut_misses {
+  puts $handle $miss
+}
+close $handle
+if {$mode eq "func" && [llength $cut_misses] > 0} {
+  lappend failures "the cut through the partitions' scan_in pins does not hold: [lindex $cut_misses 0] ([llength $cut_misses] misses, scan_in_cut.rpt)"
+}
+if {$mode eq "shift" && [llength $cut_misses] == 0} {
+  lappend failures "the scan_in cut's proof also holds with scan_en at 1, so it proves nothing (scan_in_cut.rpt)"
+}
+
 # The top's SDC sees the SRAMs only through the partition's timing view, so their doubled derate
 # for a typical-only view is set here as the partition's own SDC sets it.
 set srams [get_lib_cells */fakeram_*]
