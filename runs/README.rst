@@ -37,6 +37,12 @@ partition   eco2       trial (8)    -230.6    -18,904    13.4       --         6
 partition   final      423c076 (8)  -233.7    -23,400    -5.8       --         6         3.2%  5,037 um2    2026-12-24-third-pass
 top         routed     trial        -168.3    -12,256    -10.2      --         0         0.9%  7,514 um2    2026-12-24-third-pass (c28d0f4, RTL ee48819)
 top         sign-off   trial        -154.4    -11,740    -10.2      --         0         0.9%  7,514 um2    2026-12-24-third-pass (partial run, no DRC)
+top         eco        trial        -206.0    -5,027     2.1        --         0         1.2%  7,590 um2    2026-12-24-fourth-pass (post-route repair on the trial's routed database)
+top         placed     fd6e787      -6.0      -6         -58.0      0.0942     not run   0.2%  6,212 um2    2026-12-24-fourth-pass (RTL ea95281)
+top         repair2    fd6e787      0.1       0          10.0       --         not run   0.9%  7,624 um2    2026-12-24-fourth-pass
+top         routed     fd6e787      -156.0    -5,671     7.1        --         0         0.9%  7,624 um2    2026-12-24-fourth-pass (-249.8 extracted)
+top         eco        fd6e787      -191.6    -6,594     7.2        --         0         1.1%  7,693 um2    2026-12-24-fourth-pass
+top         sign-off   fd6e787      -191.6    -6,199     -13.3      --         0         1.1%  7,693 um2    2026-12-24-fourth-pass
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
 
 Hold figures of placed rows are before the clock tree and before hold repair. Sign-off rows give the

@@ -1,18 +1,18 @@
 name,figure,value
 pse,bench_solve_cycles,35431
-pse,cell_area_um2,7714.66
+pse,cell_area_um2,7693.3
 pse,core_area_um2,272297
 pse,die_area_um2,274764
 pse,excepted_endpoints,308
 pse,exceptions,18
-pse,hold_slack_ns,-0.079647
+pse,hold_slack_ns,-0.013267
 pse,max_delays_ns,14.937
 pse,period_ns,0.937
-pse,power_mw,741.343
-pse,setup_slack_ns,-0.183836
-pse,synth_cells,32957
+pse,power_mw,740.584
+pse,setup_slack_ns,-0.191624
+pse,synth_cells,33115
 pse,timed_endpoints,32196
-pse,wire_length_um,1.4361e+06
+pse,wire_length_um,1.32092e+06
 pse_partition,bench_solve_cycles,35431
 pse_partition,cell_area_um2,5037.26
 pse_partition,core_area_um2,24349

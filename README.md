@@ -8,23 +8,22 @@ its Green's factor, transforms back and streams out 16,384 potentials in 35,431 
 
 ![Routed top: eight partitions (violet) in two rows, the spine's logic (blue) and flops (orange)](doc/images/pse_top_routed.png)
 
-The routed top above (728.1 x 372.9 um core, commit 3f23654) is drawn by `scripts/layout_picture.py`
+The routed top above (729.2 x 373.4 um core, commit fd6e787) is drawn by `scripts/layout_picture.py`
 from `build/pse/6_final.odb`. The partitions' pins face the spine, which holds all of the top's logic.
 
-**Status: not signed off.** The third pass (runs/2026-12-24-third-pass.rst) added a post-route
-repair stage to the partition and ran the top's whole sign-off. The partition's whole `signoff run`
-on commit 423c076 is OPEN with 22 checks passed: setup -233.7 ps at SS, hold met, port skew 73.5 ps
+**Status: not signed off.** The fourth pass (runs/2026-12-24-fourth-pass.rst) rebuilt the top from
+its frozen RTL (the assertion guards of ea95281) with the flow of commit fd6e787: M8 and M9 straps
+of each rail every 8 um, and the post-route repair stage that the partition already ran. The top's
+whole `signoff run` on that database is OPEN, with every failure on the pending list and 22 checks passed: setup -191.6 ps at SS (197 endpoints, mostly
+the scan ports' mission-mode paths and the register port's read multiplexer), hold met in mission
+mode and -13.3 ps in shift mode on 2 endpoints, port skew 120.1 ps, 190 slew pins, IR 2.99% and
+2.94%; DRC (563 windows), LVS, routing, gate-level runs and mutants pass. The partition's whole run on
+its database of commit 423c076, repeated at the same commit, is OPEN with 22 checks passed: setup -233.7 ps at SS, hold met, port skew 73.5 ps
 on 2 of 201 port registers, 265 slew pins, 6 router markers and the rtl check's name pairing. The
-top's whole run on its database of commit 3f23654 had every failure on the pending list: setup
--183.8 ps, hold -79.6 ps in shift mode, port skew 143.1 ps, 835 slew pins and 15.2% IR drop. Since
-then the top's flow feeds the partitions' clock pins from a trunk of their own and gives the spine's
-first VDD rail its via stacks. A trial rebuild of the top with both (commit c28d0f4, but the RTL of
-ee48819) read setup -154.4 ps, hold -10.2 ps at FF and 7.7% IR drop on either rail in a partial
-sign-off run; the top still has to be rebuilt from commit ea95281, whose synthesized netlist differs. The RTL
-is frozen at commit dd28a60. Two later changes guard the assertions against a netlist simulation's
-random start and change no synthesized netlist of the partition: the exchange port's (b1ffde2) and
-the top's, which now wait for eight reset cycles in a row (ee48819 and ea95281, gate-level run
-from seed3).
+RTL is frozen at commit dd28a60. Two later changes guard the assertions against a netlist
+simulation's random start and change no synthesized netlist of the partition: the exchange port's
+(b1ffde2) and the top's, which now wait for eight reset cycles in a row (ee48819 and ea95281,
+gate-level run from seed3).
 
 ## Targets and measured results
 
@@ -36,24 +35,24 @@ from seed3).
 | coverage, lines / branches | 90% / 90% | top 96.9% / 91.4%; partition 99.2% / 96.2% (24 never-addressed twiddle points excluded with their reason) | met | `signoff --only coverage`, partition 8d3938e, top bba0f04 (in CI since 8d3938e) |
 | mutants, all / control | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; partition 27 of 30 and 15 of 20 | met | `signoff --only coverage,mutants`, bba0f04 |
 | partition cells at first synthesis | about 26,000 | 31,884 at depth 8 (34,821 at 16) | nearest depth chosen | `make synth-partition`, 48c43be |
-| top's own cells | about 18,000 | 32,965 with the flow's mapping (buffers, scan and the 512-bit pass-through), 18,528 plain at daae96a | over the estimate | `make synth-top`, dd28a60 |
+| top's own cells | about 18,000 | 33,115 with the flow's mapping (buffers, scan and the 512-bit pass-through), 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` size check, RTL of ea95281 (fd6e787 database) |
 | partition utilization at start | 52% | 52.9% of a 171.5 x 141.5 um core | met | `scripts/check_floorplan.py` on the globally placed partition, b3e182d (in CI since) |
 | placed setup slack at SS, partition | no worse than -47 ps | -0.7 ps (TNS -1.1 ps) | met | `make place-partition`, b3e182d |
 | placed setup slack at SS, top | no worse than -47 ps | -7.0 ps (TNS -17 ps) with the placed partition's views; -48.8 ps with the routed partition's views | met with the placed views (estimate), 1.8 ps short with the routed ones | `make place-top`, 6ff073d and dd28a60; runs/2026-12-24-top-place.rst |
-| scan chains | 4 per partition, 16 at the top, within 10% | partition 757 to 758; top clk chains 2,058 to 2,272 (9.4%), and one reg_clk chain of all 71 reg_clk flops | met | `scripts/check_floorplan.py`, dd28a60 (2,038 to 2,272 at 6ff073d) |
-| partition routed, setup / hold | 0 / 0 | -233.7 ps at SS (371 endpoints), -26.0 ps at TT / +13.3 ps at FF | open (setup) | `signoff run signoff/pse_partition.toml --record`, 423c076; runs/2026-12-24-third-pass.rst |
+| scan chains | 4 per partition, 16 at the top, within 10% | partition 757 to 758; top clk chains 2,057 to 2,274 (9.5% of the longest), and one reg_clk chain of all 71 reg_clk flops | met | `scripts/check_floorplan.py`, fd6e787 (2,058 to 2,272 at dd28a60) |
+| partition routed, setup / hold | 0 / 0 | -233.7 ps at SS (371 endpoints), -26.0 ps at TT / +13.3 ps at FF | open (setup) | `signoff run signoff/pse_partition.toml --record` on the database of 423c076 (repeated at 5404eec, same figures); runs/2026-12-24-third-pass.rst |
 | partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | 73.5 ps (2 of 201 port registers); clock slew met | open (port skew) | same run |
 | partition power, IR drop | IR at most 0.6% (the partition's share) | 89.0 mW, 0.47% | met | same run |
 | partition DRC, LVS, routing | clean | DRC and LVS pass; router leaves 6 M4 spacing markers at SRAM pins; 265 pins over the slew limit | open (routing, slew) | same run |
 | partition gate-level runs | every run from every start | both netlists pass every run | met | same run |
-| SLVT share | at most 25% | partition 3.6%, top 1.8% (routed) | met | `scripts/slvt_share.py`, 3f23654 databases |
-| scan shift through every chain | every chain | partition 4 of 4, top 16 of 16, both routed | met | `scripts/scan_shift_sim.py`, 3f23654 databases |
-| top DRC, LVS, routing, gate-level runs | clean, every run | DRC (563 windows), LVS, routing and every gate-level run pass; 835 pins over the slew limit | open (slew) | `signoff run signoff/pse.toml --record` on the database of 3f23654 |
-| four-state outputs after reset | no unknown control output | all known in 441 cycles | met | `scripts/four_state_sim.sh`, ea95281 |
-| top routed, setup / hold | 0 / 0 | -183.8 ps at SS in mission mode (522 endpoints); hold -16.4 ps at FF, -79.6 ps in shift mode | open | `signoff run signoff/pse.toml --record` on the database of 3f23654; runs/2026-12-24-third-pass.rst |
-| top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 143.1 ps (1,295 of 1,577 port registers); 96.8 ps on 2 pins; partition pins 418 to 472 ps against registers 397 to 673 ps (own report) | open | same run; `scripts/clock_report.py` |
-| top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 15.2% VDD, 7.7% VSS; 15.7% added. Trial top with the 1.9 um halo: 7.7% on either rail | open | `signoff run signoff/pse.toml --only ir`, c547b91 on the 3f23654 database; `scripts/ir_flat_sum.py`; trial in runs/2026-12-24-third-pass.rst |
-| flat timing, all eight partitions | 0 | func setup -463.1 ps, hold -113.8 ps at SS; shift hold -18.5 ps at FF. Trial top with the partition of 423c076: setup -415.7 ps (scan_in paths, see pending), hold +2.7 ps at SS and -10.2 ps at FF, shift met | open | `scripts/flat_timing.sh` on the 3f23654 runs; trial in runs/2026-12-24-third-pass.rst |
+| SLVT share | at most 25% | partition 3.7%, top 1.1% (routed) | met | `scripts/slvt_share.py` on the databases of 423c076 (partition) and fd6e787 (top) |
+| scan shift through every chain | every chain | partition 4 of 4, top 16 of 16, both routed | met | `scripts/scan_shift_sim.py` on the databases of 423c076 and fd6e787 |
+| top DRC, LVS, routing, gate-level runs | clean, every run | DRC (563 windows, 76 minutes), LVS, routing and every gate-level run pass; 190 pins over the slew limit (worst 1.64 ns) | open (slew) | `signoff run signoff/pse.toml --record` on the database of fd6e787; runs/2026-12-24-fourth-pass.rst |
+| four-state outputs after reset | no unknown control output | all known in 441 cycles | met | `scripts/four_state_sim.sh`, 5404eec (RTL of ea95281) |
+| top routed, setup / hold | 0 / 0 | -191.6 ps at SS in mission mode (197 endpoints: scan ports in mission mode, the register port's read multiplexer, pot_ready); hold met in mission mode, -13.3 ps in shift mode (2 endpoints) | open | `signoff run signoff/pse.toml --record` on the database of fd6e787; runs/2026-12-24-fourth-pass.rst |
+| top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 120.1 ps (1,317 of 1,577 port registers); 81.1 ps on 3 pins; partition pins 210.7 to 347.9 ps against registers 210.7 to 645.5 ps (own report) | open | same run; `scripts/clock_report.py` |
+| top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 2.99% VDD, 2.94% VSS (15.2% and 7.7% at 3f23654); 3.455% added | open | same run; `scripts/ir_flat_sum.py` |
+| flat timing, all eight partitions | 0 | func setup -251.5 ps at SS (a scan_in port, then the partitions' -232.4 ps), hold -13.0 ps at FF (four pot_data output ports); shift met; the scan_in cut's proof holds | open | `scripts/flat_timing.sh` on the sign-off runs of fd6e787 (top) and 423c076 (partition) |
 
 ## Layout of the repository
 
@@ -93,7 +92,7 @@ on a fresh machine and calls it. On a clean clone of commit 23ab6a9 with an empt
     make gds-partition      # synthesis, floorplan, power grid, placement, clock tree, routing,
                             # post-route repair, fill, GDS
     make views-partition    # abstract and timing views of the final partition, one corner a session
-    make gds-top            # the top with the partition as a macro, to its GDS
+    make gds-top            # the top with the partition as a macro, post-route repair, to its GDS
     make signoff            # all of the above, signoff at both levels, then the project's own checks
 
 Each stage repeats only when the content of its inputs changed. `NUM_THREADS` (default 4) pins the
@@ -108,5 +107,5 @@ The project's own checks, run by `make signoff` (targets in `mk/signoff.mk`):
 | `scripts/four_state_sim.sh` | no control output of the top unknown after both resets, in Icarus |
 | `scripts/clock_report.py` | insertion delay and skew per clock, registers and macro pins apart |
 | `scripts/slvt_share.py` | SLVT share of standard cells, at most 25% |
-| `scripts/flat_timing.sh` | the top with all eight partitions flat in `sta`, func and shift, SS and FF |
+| `scripts/flat_timing.sh` | the top with all eight partitions flat in `sta`, func and shift, SS and FF, and the proof of the mission SDC's cut through the partitions' scan_in pins |
 | `scripts/ir_flat_sum.py` | the two levels' IR drops added, at most 2.5% |
