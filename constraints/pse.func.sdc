@@ -64,6 +64,12 @@ set_output_delay {*}$port_clock -min 0 [get_ports {scan_out[15]}]
 # where they are hierarchical pins and -to matched no endpoint.
 set_false_path -through [get_pins u_part*/scan_in*]
 
+# The top's own scan_in ports likewise reach only its chain heads' SI pins, and scan_out is read
+# by the tester in shift mode alone, so their setup paths are cut here and timed under the shift
+# SDC. Hold stays, as on every clocked port.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # register port, south edge, 45% of reg_clk
 set register_budget [expr {0.45 * 4000}]
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]

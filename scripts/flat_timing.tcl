@@ -79,16 +79,17 @@ if {$misses > 0} {
 }
 set_propagated_clock [all_clocks]
 
-# Proof of the mission SDC's cut through the partitions' scan_in pins
-# The cut stands if every register that a partition's scan_in pin reaches takes it only at SI, and
-# that register's SE is held at 0 by the mode's case analysis, so no register samples scan_in. In
-# func mode the proof must hold. In shift mode scan_en is 1, the same proof must find every chain
-# head sampling scan_in, and a proof that still held there would prove nothing, so that fails too.
-proc scan_in_cut_misses {} {
+# Proof of the mission SDC's scan_in cuts
+# A cut stands if every register that a scan_in pin or port reaches takes it only at SI, and that
+# register's SE is held at 0 by the mode's case analysis, so no register samples scan_in. This
+# covers the partitions' 32 scan_in pins (cut through) and the top's 16 scan_in ports (setup cut).
+# In func mode the proof must hold. In shift mode scan_en is 1, the same proof must find every
+# chain head sampling scan_in, and a proof that still held there would prove nothing, so that
+# fails too.
+proc scan_in_cut_misses {pins expected} {
   set misses {}
-  set pins [get_pins -quiet u_part*/scan_in*]
-  if {[llength $pins] != 32} {
-    lappend misses "[llength $pins] partition scan_in pins found, not 32"
+  if {[llength $pins] != $expected} {
+    lappend misses "[llength $pins] scan_in pins or ports found, not $expected"
   }
   foreach pin $pins {
     set ends [get_fanout -from $pin -endpoints_only -flat]
@@ -109,18 +110,21 @@ proc scan_in_cut_misses {} {
   }
   return $misses
 }
-set cut_misses [scan_in_cut_misses]
-set handle [open $out/scan_in_cut.rpt w]
-puts $handle "scan_in cut proof, mode $mode: [llength $cut_misses] misses"
-foreach miss $cut_misses {
-  puts $handle $miss
-}
-close $handle
-if {$mode eq "func" && [llength $cut_misses] > 0} {
-  lappend failures "the cut through the partitions' scan_in pins does not hold: [lindex $cut_misses 0] ([llength $cut_misses] misses, scan_in_cut.rpt)"
-}
-if {$mode eq "shift" && [llength $cut_misses] == 0} {
-  lappend failures "the scan_in cut's proof also holds with scan_en at 1, so it proves nothing (scan_in_cut.rpt)"
+foreach {cut pins expected} [list partitions [get_pins -quiet u_part*/scan_in*] 32 \
+    top [get_ports -quiet scan_in*] 16] {
+  set cut_misses [scan_in_cut_misses $pins $expected]
+  set handle [open $out/scan_in_cut_$cut.rpt w]
+  puts $handle "scan_in cut proof ($cut), mode $mode: [llength $cut_misses] misses"
+  foreach miss $cut_misses {
+    puts $handle $miss
+  }
+  close $handle
+  if {$mode eq "func" && [llength $cut_misses] > 0} {
+    lappend failures "the $cut scan_in cut does not hold: [lindex $cut_misses 0] ([llength $cut_misses] misses, scan_in_cut_$cut.rpt)"
+  }
+  if {$mode eq "shift" && [llength $cut_misses] == 0} {
+    lappend failures "the $cut scan_in cut's proof also holds with scan_en at 1, so it proves nothing (scan_in_cut_$cut.rpt)"
+  }
 }
 
 # The top's SDC sees the SRAMs only through the partition's timing view, so their doubled derate
