@@ -2,6 +2,7 @@
 """Hold a placed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
+import csv
 import re
 import subprocess
 import sys
@@ -27,6 +28,7 @@ LEVELS = {
         "utilization": True,
         "sides": [("*", "north")],
         "spine": [],
+        "pass_pins": False,
     },
     "pse": {
         "layers": ("M1", "M7"),
@@ -39,6 +41,7 @@ LEVELS = {
             ("*", "south"),
         ],
         "spine": ["chg_*", "pass_in*", "pot_*", "pass_out*"],
+        "pass_pins": True,
     },
 }
 
@@ -310,7 +313,91 @@ def read_block_chains(path):
     return lengths
 
 
-def check(level, odb_path, odb_module, block_chain_path=None):
+PASS_PIN_COLUMNS = ["position", "bit",
+                    "pass_in_edge", "pass_in_layer", "pass_in_x_um", "pass_in_y_um",
+                    "pass_out_edge", "pass_out_layer", "pass_out_x_um", "pass_out_y_um"]
+
+
+def read_pass_pins(path):
+    """Rows of the pass-through pin order, or the reason they can't be read."""
+    if not path.is_file():
+        return None, "missing"
+    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    reader = csv.reader(lines)
+    if next(reader, None) != PASS_PIN_COLUMNS:
+        return None, f"the header is not {','.join(PASS_PIN_COLUMNS)}"
+    rows = []
+    for number, fields in enumerate(reader, start=2):
+        if len(fields) != len(PASS_PIN_COLUMNS):
+            return None, f"unparsed row {number}: {','.join(fields)}"
+        try:
+            row = dict(zip(PASS_PIN_COLUMNS, fields))
+            for name in ("position", "bit"):
+                row[name] = int(row[name])
+            for name in PASS_PIN_COLUMNS:
+                if name.endswith("_um"):
+                    row[name] = float(row[name])
+        except ValueError:
+            return None, f"unparsed row {number}: {','.join(fields)}"
+        rows.append(row)
+    if not rows:
+        return None, "no pins listed"
+    return rows, None
+
+
+def check_pass_pins(layout, path):
+    """Problems of the layout against the pass-through pin order, or of the order file itself."""
+    rows, problem = read_pass_pins(path)
+    if problem:
+        return [f"cannot read {path}: {problem}"], None
+    grid = layout.tech.getManufacturingGrid() / layout.dbu
+    tolerance = grid + 1e-6
+    problems = []
+
+    # the file's own order and pairs
+    if [row["position"] for row in rows] != list(range(len(rows))):
+        problems.append(f"positions do not run 0 to {len(rows) - 1} in order")
+    along = [row["pass_in_y_um"] for row in rows]
+    if any(later <= earlier for earlier, later in zip(along, along[1:])):
+        problems.append("rows do not run from south to north")
+    for row in rows:
+        if abs(row["pass_in_y_um"] - row["pass_out_y_um"]) > tolerance:
+            problems.append(f"bit {row['bit']} is listed at y = {row['pass_in_y_um']} um west and {row['pass_out_y_um']} um east")
+
+    # every listed pin at its edge, layer and centre
+    listed = set()
+    for row in rows:
+        for prefix in ("pass_in", "pass_out"):
+            name = f"{prefix}[{row['bit']}]"
+            if name in listed:
+                problems.append(f"{name} is listed twice")
+                continue
+            listed.add(name)
+            bterm = layout.block.findBTerm(name)
+            box = bterm_box(layout, bterm) if bterm else None
+            if box is None:
+                problems.append(f"{name} is not placed")
+                continue
+            edge = port_side(layout, box)
+            layers = sorted({shape.getTechLayer().getName() for pin in bterm.getBPins() for shape in pin.getBoxes()})
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            wanted = (row[f"{prefix}_x_um"], row[f"{prefix}_y_um"])
+            if edge != row[f"{prefix}_edge"]:
+                problems.append(f"{name} on {edge or 'no edge'} (listed {row[prefix + '_edge']})")
+            if layers != [row[f"{prefix}_layer"]]:
+                problems.append(f"{name} on {' '.join(layers)} (listed {row[prefix + '_layer']})")
+            if abs(centre[0] - wanted[0]) > tolerance or abs(centre[1] - wanted[1]) > tolerance:
+                problems.append(f"{name} at ({centre[0]:.3f}, {centre[1]:.3f}) um (listed ({wanted[0]}, {wanted[1]}))")
+
+    # and no pass-through pin left out
+    for bterm in layout.block.getBTerms():
+        name = bterm.getName()
+        if re.fullmatch(r"pass_(in|out)\[\d+\]", name) and name not in listed:
+            problems.append(f"{name} is not listed")
+    return problems, len(rows)
+
+
+def check(level, odb_path, odb_module, block_chain_path=None, pass_pin_path=None):
     targets = LEVELS[level]
     block_chains = read_block_chains(block_chain_path)
     results = []
@@ -421,6 +508,16 @@ def check(level, odb_path, odb_module, block_chain_path=None):
             astray.append("pass_in and pass_out are not in the same order")
     result("pin_sides", not astray, f"{len(astray)} pins astray" + (f": {', '.join(astray[:4])}" if astray else ""))
 
+    # pass-through pin order
+    if targets["pass_pins"]:
+        problems, bits = check_pass_pins(layout, pass_pin_path)
+        shown = pass_pin_path.relative_to(ROOT) if ROOT in pass_pin_path.parents else pass_pin_path
+        if bits is None:
+            result("pass_pins", False, problems[0])
+        else:
+            result("pass_pins", not problems,
+                   f"{bits} bits against {shown}, {len(problems)} mismatched" + (f": {'; '.join(problems[:4])}" if problems else ""))
+
     # macro orientation
     turned = []
     for inst, box in zip(layout.macros, macro_boxes):
@@ -492,11 +589,15 @@ def main():
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--odb", help="placed database (default: build/LEVEL/4_gpl.odb)")
     parser.add_argument("--block-chains", help="chain file of the hardened block (default: the partition's)")
+    parser.add_argument("--pass-pins", help="pass-through pin order (default: doc/pass_through_pins.csv)")
     args = parser.parse_args()
     odb_path = Path(args.odb or ROOT / "build" / args.level / "4_gpl.odb").resolve()
     block_chain_path = None
     if LEVELS[args.level]["blocks"]:
         block_chain_path = Path(args.block_chains or ROOT / "build" / "pse_partition" / "scan_chains.txt").resolve()
+    pass_pin_path = None
+    if LEVELS[args.level]["pass_pins"]:
+        pass_pin_path = Path(args.pass_pins or ROOT / "doc" / "pass_through_pins.csv").resolve()
 
     try:
         import odb
@@ -505,10 +606,12 @@ def main():
         command = ["openroad", "-python", "-no_splash", "-exit", __file__, args.level, "--odb", str(odb_path)]
         if block_chain_path:
             command += ["--block-chains", str(block_chain_path)]
+        if pass_pin_path:
+            command += ["--pass-pins", str(pass_pin_path)]
         sys.exit(subprocess.run(command, cwd=ROOT).returncode)
 
     try:
-        results = check(args.level, odb_path, odb, block_chain_path)
+        results = check(args.level, odb_path, odb, block_chain_path, pass_pin_path)
     except CannotRun as error:
         print(f"FAIL  floorplan/{args.level}: cannot run: {error}")
         sys.exit(1)
