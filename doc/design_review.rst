@@ -178,3 +178,93 @@ Several budgets were recomputed and found to fit: the cycle schedule, 3,950 um2 
 26,000 cells at 52%, the four macro columns and two channels in 157 of 170 um, the 720 x 370 um die,
 the M6 tracks over the middle columns, the spine's tracks, the 770 pins of each side edge, and the
 crossbar, SRAM read and boundary paths at SS.
+
+
+Read path split across the logic channels
+=========================================
+
+The partition's read path now has two data stages (specification, Partition pipeline and conflict
+buffer). Each logic channel registers the words of its own four banks in D1, and D2 takes the OR of
+the two channel words and the bypass. Writes are presented at I + 9, the exchange latency L went from
+5 to 6, and the bank term of the exchange read order became ``{i[2], i[1], i[1] ^ i[0]}``
+(specification, Exchange). The change was reviewed against the requirements and the specification,
+and one fault was found. It is row R3-1. Row DR-2 above describes the exchange as it stood at L = 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The interface document (Partition ports) still says that the partition writes the word arriving
+       five cycles after each of its reads, while the specification and the RTL use six. Partition 0
+       reads slot 0x479 at exchange cycle 250. A check written from the interface expects that slot
+       to be written at cycle 255, but in that cycle the partition writes slot 0x47B, read at cycle
+       249, and slot 0x479 is written at cycle 256.
+     - minor
+     - Fixed. The interface document now gives six cycles from the read.
+     - The exchange port's assertions, which hold each inbound word to the slot read
+       EXCHANGE_LATENCY cycles earlier, in every solving run of the top-level testbench.
+
+The cases below were worked through the changed pipeline and found no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - case
+     - worked example
+     - covered by
+   * - bypass of a held write
+     - Slot s holds V1 in its bank and V2 in the buffer. A read of s in R blocks the staged drain of
+       its own bank and registers V2 as the entry stood at the start of R. A replacing write V3 in R,
+       D1 or D2 changes the entry but not the registered copy, and a drain in D1 or D2 writes the bank
+       after its read. The read returns V2 in every case and a later read returns V3.
+     - Conflict buffer unit testbench (its overwritten-read count)
+   * - issue stop at depth 8
+     - An issue is taken only at a count of 4 or less. The reads of that cycle and of the issue's read
+       cycle add at most two entries each, so the count reaches 8 and no more, and the buffer still
+       has two free entries in the second read cycle. The unused two-cycle split read uses one port a
+       cycle and adds at most one entry a cycle. The data stages come after the read and do not
+       change this.
+     - Conflict buffer unit testbench at depths 8, 16 and 32, and the buffer's dropped-write
+       assertion in every run of the top-level testbench
+   * - hazard distance
+     - The model's smallest distance from a write to the next read of its slot is 504 issues in the x
+       and y passes, 1,020 in the z passes and 1,791 in the z multiply, against nine cycles from issue
+       to write. The second issue of a split or z multiply pair reads at I + 2, before the first
+       issue's writes at I + 9. This needs the issue unit not to stop for eight cycles between the
+       two issues. In run ``workload`` it stops only in the x, y and z forward and x inverse passes,
+       and never for more than four cycles in a row.
+     - Model test ``test_stage_boundaries_need_no_drain``. Runs ``workload`` and ``refill`` with
+       case cos_corners.
+   * - exchange banks and destinations
+     - Partition 0 at t = 250 reads 0x479 (bank 3), and at t = 256 reads 0x080 (bank 2) while it
+       writes 0x479. Partition 3 at t = 766 reads 0x47D (bank 7), then 0x084 (bank 6). Partition 6 at
+       t = 1,791 reads 0x5FC (bank 5), then 0x105 (bank 4). Over all 2,048 cycles of all eight
+       partitions no read meets the landing write, the eight destinations differ in every cycle, and
+       each partition reads every slot once. The plain count i[2:0] would meet in 16 cycles of each
+       partition's exchange. As the specification says, no reordering of i[2:0] keeps the read and
+       the landing write apart at both L = 6 and L = 7.
+     - Model tests ``test_exchange_is_conflict_free_and_a_permutation``,
+       ``test_exchange_destinations_differ_in_every_cycle`` and
+       ``test_bank_conflicts_equal_for_every_part_id``. The exchange port's assertions.
+   * - phase end
+     - The last issue at cycle I writes at I + 9. The flight count of BUTTERFLY_LATENCY + 4 runs out
+       at I + 10, when held_empty includes that cycle's writes and drains. A split issue reloads the
+       count with its second read. The last exchange word lands at I + 7, inside the count.
+     - Equal ``seq_done`` assertions in every solving run
+   * - cycle budget
+     - The model gives 34,406 cycles at depth 16 (34,408 at depth 8). The unload at eight beats in
+       eleven cycles adds about 760, the buffer stalls about 660 at depth 8, and phase changes the
+       rest, which gives the measured 35,901 cycles against the limit of 40,000 (10% margin).
+     - Model test ``test_cycle_budget``. FIGURE solve_cycles of run ``workload``.
+
+Status of the covering tests. On the RTL with the split read path, the conflict buffer unit testbench
+passes at depths 8 and 16, the eight runs of the top-level testbench pass with 35,901 cycles a solve
+in run ``workload``, and the model's tests pass. These were built with Verilator outside the sign-off
+command, and ``signoff run`` has not been repeated for this change.

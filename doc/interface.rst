@@ -107,6 +107,12 @@ An access is a four-phase handshake on reg_clk:
 Each access is made once in the clk domain, whatever the ratio of the two clocks. reg_addr is a register
 index, not a byte address. The reg_rdata of a write is not defined.
 
+The clk side raises its acknowledge at the fifth clk edge after the request reaches it. Two edges
+synchronize the request, the third copies the held fields, the fourth makes the access and registers
+the decoded read address, and the fifth takes the selected read data and raises the acknowledge. With
+the nominal clocks, reg_ack therefore rises at the fifth or sixth rising reg_clk edge at which reg_req
+is high.
+
 Register map
 ------------
 
@@ -336,6 +342,6 @@ The sequencer starts the next phase only after all eight partitions have pulsed 
 cycle.
 
 In an exchange the partition sends one word a cycle with its slot as the index and writes the word
-arriving five cycles after each of its reads into the slot it read. Refill factors of one Green's word
+arriving six cycles after each of its reads into the slot it read. Refill factors of one Green's word
 arrive with green_index[2:0] = 0 to 7 in order, and the partition writes the word when the eighth
 arrives.

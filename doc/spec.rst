@@ -7,7 +7,7 @@ Greiz-PSE solves the long-range potential of the molecular-dynamics accelerator 
 (a cosine transform across the slab) or Dirichlet (a sine transform). The engine is eight identical
 hardened partitions (``pse_partition``) under one top (``pse``) on ASAP7, clocked at 1.067 GHz
 (0.937 ns). A solve loads 16,384 charges, transforms them along x, y and z, multiplies each k-point by
-its Green's factor, transforms back and unloads 16,384 potentials, in about 35,000 cycles against a
+its Green's factor, transforms back and unloads 16,384 potentials, in about 36,000 cycles against a
 limit of 40,000.
 
 Each partition owns two z-slices while the x and y passes run and 128 whole z-pencils while the z pass
@@ -201,23 +201,25 @@ exchange moves the word in slot a of partition p to partition ``a[9:7]``, into t
 The backward exchange applies the same rule and returns each word to its original slot.
 
 The exchange is in place. Each partition reads one slot a cycle, sends the word, and writes the word
-arriving five cycles later (L = 5) into the slot it read itself. The read order for local cycle
+arriving six cycles later (L = 6) into the slot it read itself. The read order for local cycle
 t = 0 to 2047 is ``pse_pkg::exchange_addr(t, part_id)``::
 
     round = t[10:8],  i = t[7:0]
     D = (round ^ (round >> 1)) ^ part_id         destination, Gray order of rounds
     a[10] = i[7],  a[9:7] = D,  a[6:3] = i[6:3]
-    a[2:0] chosen so that bank(a) = i[2:0] ^ H(D << 7)
+    m = {i[2], i[1], i[1] ^ i[0]}
+    a[2:0] chosen so that bank(a) = m ^ H(D << 7)
 
 Because the destination is the round XOR part_id, the eight partitions send to eight different
 destinations in each cycle. All partitions read the same local slot pattern, so the word landing in a
-partition at t + 5 left its sender at t from the slot that differs from the receiver's read only in
+partition at t + 6 left its sender at t from the slot that differs from the receiver's read only in
 bits 9:7.
 
-The path from read to write is five register stages: the bank read, the partition's outbound register,
-the crossbar source register, the crossbar destination register after the 9:1 select, and the
-partition's inbound register. The requirement allows seven, so one more crossbar stage and one cycle of
-wait could be added if timing needed them.
+The path from read to write is six register stages: the bank read, the logic channel's read-data
+register, the partition's outbound register, the crossbar source register, the crossbar destination
+register after the 9:1 select, and the partition's inbound register. The requirement allows seven.
+Note that one more stage would also need a new bank order, because no mix of i[2:0] keeps the read
+and the landing write apart at both L = 6 and L = 7.
 
 z forward
 ---------
@@ -294,10 +296,14 @@ port (crossbar destination 8) with index c. A read happens only in a cycle where
 All eight words of one read arrive together. Lanes from partitions 0 to 3 form beat 2c and those from
 partitions 4 to 7 beat 2c+1.
 
-The potential port keeps four slots of eight words and drives pot_data from a register. Each cycle
-that register loads the beat at the next read position, taken from the arriving words when that beat
-is written in the same cycle, so the 375 ps outside the port are left to the wire and nothing sits
-between the register and the pin.
+The potential port keeps six slots of eight words, and pot_valid and pot_data come from one output
+register stage behind them. pot_ready has a register of its own, and the FIFO's read pointers, its fill
+count and the credit return follow that register, one cycle after the edge. Only the output stage sees
+pot_ready directly, as the last select in front of each flop: it holds its beat while pot_valid is high
+and pot_ready low, and otherwise loads the next beat. The next beat is prepared from registers in the
+cycle before, and when the slots are empty it is taken from the arriving words. The ready register and
+the output stage are thus the only registers on the port's paths, so the 375 ps outside are left to the
+wire and nothing sits between the output stage and the pins.
 
 Sine walls
 ----------
@@ -334,10 +340,12 @@ hash only from ``pse_pkg::bank_of`` and ``row_of``. We chose the vectors so that
   operands of each issue outside the split lie in different banks, z stage 0 included.
 * no split pair shares a bank, so the split does not use its two-cycle read (the RTL keeps it for
   safety).
-* the exchange read at t and the write of the word read at t - 5 are in different banks. Within a round
-  the read bank is i[2:0] XOR a constant, and i and i - 5 differ in their low three bits. At a round
-  boundary the constant changes by the vector of the one destination bit that the Gray order flips,
-  and the model checks that this does not cancel the difference.
+* the exchange read at t and the write of the word read at t - 6 are in different banks. Within a round
+  the read bank is m(i) XOR a constant, and m(i) differs from m(i - 6). At a round boundary the
+  constant changes by the vector of the one destination bit that the Gray order flips, which is a
+  single bit. Across a boundary m(i) and m(i - 6) differ by 3 or 7, which no such vector cancels. The
+  plain count i[2:0] would differ by 2 there and meet the vector of bit 7. The model checks every
+  cycle.
 * conflicts are the same for all eight values of part_id. The local phases run identical address
   sequences, and in the exchange the addresses of two partitions differ only in bits 9:7, which moves
   all banks of one partition by the same constant.
@@ -351,22 +359,33 @@ Partition pipeline and conflict buffer
 
 An issue passes these stages:
 
-====== ==================================================================
+====== ==========================================================================
 stage  work
-====== ==================================================================
+====== ==========================================================================
 I      issue registers from the address generator
-R      SRAM address cycle, bypass hit decided
-D      SRAM data, 8:1 bank select and 2:1 bypass select, operand registers
+R      SRAM address cycle, bypass hit decided and registered
+D1     SRAM data, 4:1 bank select and register in each logic channel, bypass delayed
+D2     2:1 channel select, bypass select, B-from-A select, operand registers
 A      pre-add, halving, saturation, coefficient select
 M1-M3  complex multiplier
 N      product rounding and saturation
 W      write request: into a free bank or into the conflict buffer
-====== ==================================================================
+====== ==========================================================================
 
-An issue taken in cycle I reads in I + 1 and presents its writes in I + 8. The issue unit does not need
-to wait at stage or sub-pass boundaries, because the model finds at least 504 issues between a slot's
-write and its next read in each local phase. A phase ends only when the pipeline and the conflict
-buffer are empty.
+An issue taken in cycle I reads in I + 1 and presents its writes in I + 9. The SRAM pins face the
+logic channels, so banks 0 to 3 deliver their data into channel 1 and banks 4 to 7 into channel 2.
+Each channel selects among its own four banks for each read port and registers the word in D1, so the
+wire across the middle SRAM columns starts at a register. The selects are one-hot and a port that did
+not read gives zero, so D2 takes the OR of the two channel words in place of a select by the delayed
+bank bit. Every field that travels with an issue (valid, the A-read flag that holds operand A through a
+split read, b_from_a, the write slots and the coefficient selects) is registered in D1 and again in D2.
+The Green's factor arrives in D1 and waits one cycle as well.
+
+The issue unit does not need to wait at stage or sub-pass boundaries, because the model finds at least
+504 issues between a slot's write and its next read in each local phase, far above the nine cycles from
+issue to write. A phase ends only when the pipeline and the conflict buffer are empty. The pass control
+counts BUTTERFLY_LATENCY + 4 cycles after each issue, so the phase ends in the cycle after the last
+write, once held_empty has seen it.
 
 The eight grid banks are single-port, and each cycle takes two reads and up to two writes. The bank
 array gives priority in this order:
@@ -377,18 +396,39 @@ array gives priority in this order:
 3. up to two drains of held entries to banks that are neither read nor written
 
 A write that finds its bank busy goes into the conflict buffer. A read whose address matches a held
-entry takes the entry's data (bypass). The hit is found in the address cycle and registered, so only a
-2:1 select follows the SRAM output.
+entry takes the entry's data (bypass). The hit and the entry's data are taken in the address cycle,
+registered, and delayed once more in D1 to meet the channel words in D2.
+
+Both sources of a read are therefore fixed in R. The SRAM output is sampled in D1, the cycle after
+its address, and the bypass copies the entry as it stands at the start of R. A write, a replacement
+or a drain of the read slot in D1 or D2 changes neither, so the extra stage opens no new hazard. In R
+itself the read takes its bank first, a write to the read slot in that cycle goes to the buffer, and a
+replaced entry still gives its old data, so the read sees the word from before R. A write that feeds
+the read comes from an issue at least 504 issues earlier and has landed long before. The second issue
+of a split or z multiply pair reads the pair's slots one cycle after the first issue, well before the
+first issue's writes at I + 9, and it needs the old words.
 
 The buffer has CONFLICT_DEPTH entries. The plan asked for 16 and accepts 8 to 32; we harden the
 partition at 8, the depth that brings its first synthesis nearest the planned 26,000 cells (31,884
 cells at 8 against 34,821 at 16). The issue unit decides in cycle I
 from the count at the start of that cycle, and the reads of cycle I and of the issue's read cycle can
 each add two entries before the next decision sees them. It therefore stops issuing while the count is
-above CONFLICT_DEPTH - 4 (above 4 at depth 8). The buffer stages its two drains one cycle ahead to
-meet timing, so held entries stay a little longer than the model's estimate assumes. At depth 16 the
-RTL never stalls on the buffer, and at depth 8 it stalls about 460 cycles a solve (70 in x forward,
-106 in y forward, 210 in z forward, 74 in x inverse).
+above CONFLICT_DEPTH - 4 (above 4 at depth 8). New entries are made only in cycles with a read, so the
+argument depends on the distance from the decision to the read alone, which the data stages do not
+change. The buffer stages its two drains one cycle ahead to meet timing, so held entries stay a little
+longer than the model's estimate assumes. At depth 8 the RTL stalls about 660 cycles a solve (252 in x
+forward, 119 in y forward, 192 in z forward, 100 in x inverse), and at depth 16 about 100 (98 in x
+forward, 8 in z forward). Which writes meet a read depends on the write latency, and the write at
+I + 9 meets more of them in x forward than the write at I + 8 did.
+
+No legal solve at depth 8 reaches the bypass. Only compute phases make entries (the load has no
+reads, the unload no writes, and the exchange order keeps its read and its landing write in different
+banks), every phase starts with the buffer empty, and a compute phase's requests depend on nothing
+outside the partition, so the buffer does the same in every partition and every solve. A read takes
+the bypass only if its slot's last write is still held, and at depth 8 the longest hold (28 cycles, in
+x forward) is far below the shortest distance from a write to the next read of its slot (496 cycles).
+The bypass is therefore tested by the bank array's own testbench, which reaches it about 4,000 times
+at each of depths 8, 16 and 32, and not by the top-level testbench.
 
 
 Cycle budget
@@ -406,22 +446,36 @@ load                2,056               2,048 beats and the pipeline
 x forward           2,568    1,992      2,560 issues, pipeline end
 y forward           2,568    792        2,560 issues
 split               1,032    590        1,024 issues
-forward exchange    2,054               2,048 words and L = 5
+forward exchange    2,055               2,048 words and L = 6
 z forward           4,104    1,088      4,096 issues
 z multiply          5,640    1,224      5,632 issues
 z inverse           4,104    1,088      4,096 issues
-backward exchange   2,054               2,048 words
+backward exchange   2,055               2,048 words
 re-pack             1,032    96         1,024 issues
 y inverse           2,568    680        2,560 issues
 x inverse           2,568    424        2,560 issues
 unload              2,056               2,048 beats at one a cycle
-**total**           34,404
+**total**           34,406
 =================== ======== ========== ====================================
 
-The model counts the unload at one beat a cycle. With the eight-beat potential FIFO the credit loop
-of the RTL (about ten cycles from a read strobe to the returned credit) sustains eight beats in ten
-cycles, so the unload takes about 2,560 cycles. The testbench measures 34,971 cycles a solve at
-depth 16 and 35,431 at depth 8, the hardened depth, which leaves 4,569 cycles (11%) below the limit.
+The model counts the unload at one beat a cycle. The credit loop of the RTL takes about eleven cycles
+from a read strobe to the returned credit (two of them the partition's read-data stages, one the
+registered pot_ready), so the port holds twelve credits in six slots and sustains one beat a cycle
+while pot_ready stays high. With the eight credits of the earlier four-slot port the unload took about
+2,820 cycles. The testbench measures 35,136 cycles a solve at depth 8, the hardened depth, which leaves
+4,864 cycles (12%) below the limit.
+
+Known weaknesses
+----------------
+
+* The model's estimate under-counts the conflict buffer's stalls at depth 8. It drains any held entry
+  whose bank is free, while the RTL stages two entries a cycle ahead and drains only those. The
+  testbench measures about 660 stall cycles a solve that the estimate does not show.
+* The drain takes the lowest and highest held entries in turn, so an entry in the middle can wait while
+  the ends refill, and holding time has no bound. At depth 32 an entry was held 882 cycles in x forward
+  and each partition took 11 bypass reads a solve, with correct potentials. The hardened depth 8 and
+  depth 16 never hold an entry long enough to meet a read. The model drains the oldest entry whose bank
+  is free and shows no bypass read at any depth.
 
 
 Accuracy
@@ -554,9 +608,14 @@ is not changed by it. The reg side drops its request as soon as the acknowledge 
 also waits for the acknowledge to fall, so a late acknowledge cannot answer the next access.
 
 The clk side synchronizes the request level. When it is high and no acknowledge is raised, the side
-copies the held fields, makes the access once and raises its acknowledge level, which it holds until
-the request falls. While the clk domain is in reset its acknowledge is low, so nothing is acknowledged
-during rst_n.
+copies the held fields and makes the access once. The register file registers the decoded read address
+in the cycle of the access and selects the read data from those registers in the next cycle, when the
+port takes the data and raises its acknowledge level. It holds the level until the request falls.
+While the clk domain is in reset its acknowledge is low, so nothing is acknowledged during rst_n.
+
+The decoded read address is replicated so that no select register drives more than 16 loads. Each
+eigenvalue table entry has its own select register, and each half of SOLVE_CYCLES and SOLVE_COUNT has
+one. The two halves' registers are equal, so they carry the keep attribute to stay apart in synthesis.
 
 
 Floorplan

@@ -41,7 +41,8 @@ DEST_BITS = (7, 8, 9)          # address bits of the owning partition (pos[9:7])
 BANK_SELECT_BITS = (0, 1, 2)   # bits whose hash vectors are the unit vectors
 
 BUTTERFLY_LATENCY = 5
-EXCHANGE_LATENCY = 5
+WRITE_LATENCY = 3 + BUTTERFLY_LATENCY    # read cycle to write request, through D1, D2 and the butterfly
+EXCHANGE_LATENCY = 6
 
 
 # ---------------------------------------------------------------- fixed point
@@ -154,13 +155,18 @@ def zaddr(pencil, z):
 
 
 def exchange_address(t, part_id):
-    """Read address of exchange cycle t: rounds of 256 in Gray order, destination XOR part_id."""
+    """Read address of exchange cycle t: rounds of 256 in Gray order, destination XOR part_id.
+
+    The bank is i[2:0] with bit 1 mixed into bit 0, XOR a per-round constant. The plain i[2:0] would put
+    the read at t and the write of t - 6 in one bank after the round boundaries that flip bit 7.
+    """
     round_index = t >> 8
     i = t & 255
     gray = round_index ^ (round_index >> 1)
     dest = gray ^ part_id
     addr = (i >> 7 & 1) << 10 | (dest << 7) | (i >> 6 & 1) << 6 | (i >> 3 & 7) << 3
-    fix = bank_of(addr) ^ (i & 7) ^ bank_of(dest << 7)
+    mixed = (i & 7) ^ (i >> 1 & 1)
+    fix = bank_of(addr) ^ mixed ^ bank_of(dest << 7)
     return addr | fix
 
 
@@ -563,7 +569,7 @@ def exact_potential(grid, wall):
 
 # ---------------------------------------------------------------- cycle-level conflict count
 
-def count_cycles(issues_groups, depth=16, decision_delay=2, write_latency=2 + BUTTERFLY_LATENCY,
+def count_cycles(issues_groups, depth=16, decision_delay=2, write_latency=WRITE_LATENCY,
                  drain_buffer_at_end=True):
     """Cycle-level estimate of one local phase with the conflict buffer.
 

@@ -3,7 +3,13 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out="$root/build/tb_conflict_buffer"
+
+# build folder, CONFLICT_BUFFER_TB_OUT if set
+out="${CONFLICT_BUFFER_TB_OUT:-$root/build/tb_conflict_buffer}"
+case "$out" in
+  /*) ;;
+  *) out="$PWD/$out" ;;
+esac
 
 sources=(
   rtl/common/pse_pkg.sv

@@ -61,15 +61,19 @@ module pse_conflict_buffer_tb #(
   int          inserts = 0;
   int          direct_writes = 0;
   int          dual_drains = 0;
+  int          overwritten_reads = 0;
   int          max_held = 0;
 
-  // reads waiting for their data
-  logic        expect_a = 1'b0;
-  logic        expect_b = 1'b0;
-  logic [10:0] expect_a_addr;
-  logic [10:0] expect_b_addr;
-  logic [63:0] expect_a_data;
-  logic [63:0] expect_b_data;
+  // Reads in flight, index 0 in its address cycle and index 1 in the cycle after. A read expects the
+  // reference word of its address cycle, before that cycle's writes.
+  typedef struct packed {
+    logic        valid;
+    logic [10:0] addr;
+    logic [63:0] data;
+  } read_t;
+
+  read_t read_a [2] = '{default: '0};
+  read_t read_b [2] = '{default: '0};
 
   task automatic fail(input string message);
     errors++;
@@ -151,12 +155,21 @@ module pse_conflict_buffer_tb #(
     direct_writes += int'(dut.u_conflict_buffer.wr0_direct) + int'(dut.u_conflict_buffer.wr1_direct);
     dual_drains += int'(dut.u_conflict_buffer.drain0_en && dut.u_conflict_buffer.drain1_en);
 
-    expect_a = rd_a_en;
-    expect_b = rd_b_en;
-    expect_a_addr = rd_a_addr;
-    expect_b_addr = rd_b_addr;
-    expect_a_data = reference[rd_a_addr];
-    expect_b_data = reference[rd_b_addr];
+    // read pipeline
+    read_a[1] = read_a[0];
+    read_b[1] = read_b[0];
+    read_a[0] = '{valid: rd_a_en, addr: rd_a_addr, data: reference[rd_a_addr]};
+    read_b[0] = '{valid: rd_b_en, addr: rd_b_addr, data: reference[rd_b_addr]};
+
+    // writes to a slot whose read is one cycle past its address
+    for (int port = 0; port < 2; port++) begin
+      read_t late;
+      late = port == 0 ? read_a[1] : read_b[1];
+      if (late.valid && ((wr0_en && wr0_addr == late.addr) || (wr1_en && wr1_addr == late.addr))) begin
+        overwritten_reads++;
+      end
+    end
+
     if (wr0_en) begin
       reference[wr0_addr] = wr0_data;
     end
@@ -167,16 +180,18 @@ module pse_conflict_buffer_tb #(
     @(posedge clk);
     #1;
     cycles++;
-    if (expect_a && rd_a_data !== expect_a_data) begin
-      fail($sformatf("read a of %0d gave %h, expected %h", expect_a_addr, rd_a_data, expect_a_data));
+    if (read_a[1].valid && rd_a_data !== read_a[1].data) begin
+      fail($sformatf("read a of %0d gave %h, expected %h", read_a[1].addr, rd_a_data, read_a[1].data));
     end
-    if (expect_b && rd_b_data !== expect_b_data) begin
-      fail($sformatf("read b of %0d gave %h, expected %h", expect_b_addr, rd_b_data, expect_b_data));
+    if (read_b[1].valid && rd_b_data !== read_b[1].data) begin
+      fail($sformatf("read b of %0d gave %h, expected %h", read_b[1].addr, rd_b_data, read_b[1].data));
     end
-    if (expect_a && dut.u_conflict_buffer.bypass_a_hit) begin
+
+    // the buffer flags a hit in the cycle after the address
+    if (read_a[0].valid && dut.u_conflict_buffer.bypass_a_hit) begin
       bypass_hits++;
     end
-    if (expect_b && dut.u_conflict_buffer.bypass_b_hit) begin
+    if (read_b[0].valid && dut.u_conflict_buffer.bypass_b_hit) begin
       bypass_hits++;
     end
     if (int'(held_count) > CONFLICT_DEPTH) begin
@@ -408,7 +423,13 @@ module pse_conflict_buffer_tb #(
     run_cycle();
 
     // reset with entries held
+    // The reads of the last collision cycle are checked in an idle cycle first, because the reset
+    // clears the delayed bypass hit before their data would be sampled.
     collision_cycles(THRESHOLD / 2, 1'b0);
+    run_cycle();
+    if (held_empty) begin
+      fail("no entry held when the reset came");
+    end
     rst_n = 1'b0;
     repeat (16) begin
       run_cycle();
@@ -419,12 +440,12 @@ module pse_conflict_buffer_tb #(
     end
 
     // coverage of the cases above
-    if (replacements == 0 || inserts == 0 || direct_writes == 0 || dual_drains == 0) begin
-      fail($sformatf("coverage: %0d replacements, %0d inserts, %0d direct writes, %0d dual drains",
-                     replacements, inserts, direct_writes, dual_drains));
+    if (replacements == 0 || inserts == 0 || direct_writes == 0 || dual_drains == 0 || overwritten_reads == 0) begin
+      fail($sformatf("coverage: %0d replacements, %0d inserts, %0d direct writes, %0d dual drains, %0d overwritten reads",
+                     replacements, inserts, direct_writes, dual_drains, overwritten_reads));
     end
-    $display("depth %0d: %0d cycles, %0d inserts, %0d replacements, %0d bypass reads, %0d dual drains, peak %0d",
-             CONFLICT_DEPTH, cycles, inserts, replacements, bypass_hits, dual_drains, max_held);
+    $display("depth %0d: %0d cycles, %0d inserts, %0d replacements, %0d bypass reads, %0d dual drains, %0d overwritten reads, peak %0d",
+             CONFLICT_DEPTH, cycles, inserts, replacements, bypass_hits, dual_drains, overwritten_reads, max_held);
     finish_bench();
   end
 

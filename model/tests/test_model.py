@@ -76,7 +76,7 @@ def test_exchange_destinations_differ_in_every_cycle():
 
 
 def test_bank_conflicts_equal_for_every_part_id():
-    # XOR-linear hash: the bank difference between the read at t and the write of t - 5 is the same
+    # XOR-linear hash: the bank difference between the read at t and the write of t - L is the same
     for t in range(model.SLOTS - model.EXCHANGE_LATENCY):
         differences = {model.bank_of(model.exchange_address(t, part))
                        ^ model.bank_of(model.exchange_address(t + model.EXCHANGE_LATENCY, part))
@@ -95,6 +95,7 @@ def test_operands_never_share_a_bank_outside_split():
 def test_stage_boundaries_need_no_drain():
     for phase in model.LOCAL_FORWARD + model.LOCAL_Z + model.LOCAL_BACKWARD:
         distance = model.hazard_distance(model.cached_groups(phase, model.COSINE))
+        assert distance is None or distance > model.WRITE_LATENCY
         assert distance is None or distance > 4 * model.BUTTERFLY_LATENCY
 
 

@@ -24,7 +24,7 @@ package pse_pkg;
   localparam int BUTTERFLY_LATENCY = 5;
 
   // exchange latency from bank read to bank write
-  localparam int EXCHANGE_LATENCY = 5;
+  localparam int EXCHANGE_LATENCY = 6;
 
   // Bank hash: each address bit adds a fixed 3-bit vector, so two addresses that differ in one
   // bit never share a bank. Bits 2:0 add the unit vectors, so the row is simply bits 10:3.
@@ -39,8 +39,9 @@ package pse_pkg;
   endfunction
 
   // Exchange read order: eight rounds of 256 words in Gray order, destination = round XOR part_id.
-  // Bits 2:0 are solved so that the bank is the cycle count XOR a per-round constant, which keeps the
-  // read at t and the landing write from t-5 in different banks.
+  // Bits 2:0 are solved so that the bank is {t[2], t[1], t[1] ^ t[0]} XOR a per-round constant, which
+  // keeps the read at t and the landing write from t-6 in different banks. With the plain count t[2:0]
+  // the two would meet after each round boundary that flips destination bit 0.
   function automatic logic [10:0] exchange_addr(input logic [10:0] t, input logic [2:0] part_id);
     logic [2:0] gray;
     logic [2:0] dest;
@@ -48,7 +49,7 @@ package pse_pkg;
     gray = t[10:8] ^ {1'b0, t[10:9]};
     dest = gray ^ part_id;
     addr = {t[7], dest, t[6:3], 3'b000};
-    addr[2:0] = bank_of(addr) ^ t[2:0] ^ bank_of({1'b0, dest, 7'd0});
+    addr[2:0] = bank_of(addr) ^ {t[2], t[1], t[1] ^ t[0]} ^ bank_of({1'b0, dest, 7'd0});
     exchange_addr = addr;
   endfunction
 

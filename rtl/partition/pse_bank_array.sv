@@ -2,8 +2,9 @@
 //
 // Eight single-port 256x64 banks take two reads and up to two writes a cycle. The reads take their
 // banks first, a write goes straight to its bank when the bank is free and the conflict buffer holds
-// no entry for its address, and the buffer takes every other write and drains into idle banks. Read
-// data appears in the cycle after the address, through the 8:1 bank select and the bypass select.
+// no entry for its address, and the buffer takes every other write and drains into idle banks. Each
+// logic channel registers the read data of its own four banks, and the word appears two cycles after
+// the address.
 module pse_bank_array #(
   parameter int CONFLICT_DEPTH = 16
 ) (
@@ -148,15 +149,70 @@ module pse_bank_array #(
   end
 
   // read data
-  logic [2:0] rd_a_bank_q;
-  logic [2:0] rd_b_bank_q;
+  // The bank of each read is registered one-hot, so each channel's four banks are selected by plain
+  // AND-OR terms, and a port that did not read gives zero.
+  logic [7:0]  rd_a_select_q;
+  logic [7:0]  rd_b_select_q;
+  logic [63:0] rd_a_west;
+  logic [63:0] rd_a_east;
+  logic [63:0] rd_b_west;
+  logic [63:0] rd_b_east;
 
   always_ff @(posedge clk) begin
-    rd_a_bank_q <= rd_a_bank;
-    rd_b_bank_q <= rd_b_bank;
+    rd_a_select_q <= rd_a_select;
+    rd_b_select_q <= rd_b_select;
   end
 
-  assign rd_a_data = bypass_a_hit ? bypass_a_data : bank_rdata[rd_a_bank_q];
-  assign rd_b_data = bypass_b_hit ? bypass_b_data : bank_rdata[rd_b_bank_q];
+  always_comb begin
+    rd_a_west = '0;
+    rd_a_east = '0;
+    rd_b_west = '0;
+    rd_b_east = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      rd_a_west = rd_a_west | ({64{rd_a_select_q[bank]}} & bank_rdata[bank]);
+      rd_a_east = rd_a_east | ({64{rd_a_select_q[bank + 4]}} & bank_rdata[bank + 4]);
+      rd_b_west = rd_b_west | ({64{rd_b_select_q[bank]}} & bank_rdata[bank]);
+      rd_b_east = rd_b_east | ({64{rd_b_select_q[bank + 4]}} & bank_rdata[bank + 4]);
+    end
+  end
+
+  // Banks 0 to 3 face logic channel 1 and banks 4 to 7 face channel 2. Each channel registers its
+  // own select so that the wire across the middle SRAM columns starts at a flop. Only one of the two
+  // words of a port is nonzero, so an OR stands in for a select by the delayed bank bit.
+  logic [63:0] rd_a_west_q;
+  logic [63:0] rd_a_east_q;
+  logic [63:0] rd_b_west_q;
+  logic [63:0] rd_b_east_q;
+  logic        bypass_a_hit_q;
+  logic        bypass_b_hit_q;
+  logic [63:0] bypass_a_data_q;
+  logic [63:0] bypass_b_data_q;
+
+  always_ff @(posedge clk) begin
+    rd_a_west_q <= rd_a_west;
+    rd_a_east_q <= rd_a_east;
+    rd_b_west_q <= rd_b_west;
+    rd_b_east_q <= rd_b_east;
+  end
+
+  // bypass, delayed to meet the channel words
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_a_hit_q <= 1'b0;
+      bypass_b_hit_q <= 1'b0;
+    end
+    else begin
+      bypass_a_hit_q <= bypass_a_hit;
+      bypass_b_hit_q <= bypass_b_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bypass_a_data_q <= bypass_a_data;
+    bypass_b_data_q <= bypass_b_data;
+  end
+
+  assign rd_a_data = bypass_a_hit_q ? bypass_a_data_q : rd_a_west_q | rd_a_east_q;
+  assign rd_b_data = bypass_b_hit_q ? bypass_b_data_q : rd_b_west_q | rd_b_east_q;
 
 endmodule

@@ -8,7 +8,7 @@ module pse_exchange_port (
   input  logic        exchange_phase,
   input  logic        unload_phase,
 
-  // bank read in its data cycle
+  // bank read in its select cycle
   input  logic        read_valid,
   input  logic [10:0] read_addr,
   input  logic [63:0] read_data,
@@ -90,9 +90,9 @@ module pse_exchange_port (
     in_index <= xbar_in_index;
   end
 
-  // Exchange landing. xbar_out_valid follows our read by two cycles, and the write into the slot
-  // then read follows it by EXCHANGE_LATENCY - 2 more.
-  localparam int LANDING_STAGES = EXCHANGE_LATENCY - 2;
+  // Exchange landing. xbar_out_valid follows our read by three cycles, and the write into the slot
+  // then read follows it by EXCHANGE_LATENCY - 3 more.
+  localparam int LANDING_STAGES = EXCHANGE_LATENCY - 3;
 
   logic [LANDING_STAGES-1:0] landing_due;
 

@@ -1,9 +1,10 @@
 // Solver partition: grid banks, Green store, butterfly and the control that runs each phase
 //
 // The address generator forms one issue a cycle under the pass control and registers it for the bank
-// read (R). In the next cycle (D) the bank data and the issue's fields are registered at the butterfly
-// inputs, and the butterfly's outputs carry their slots in the tag back to the bank array as write
-// requests. Load, exchange and unload words pass through the exchange port instead of the butterfly.
+// read (R). Each logic channel registers the data of its own banks in the next cycle (D1), and in the
+// cycle after (D2) the bank data and the issue's fields are registered at the butterfly inputs. The
+// butterfly's outputs carry their slots in the tag back to the bank array as write requests. Load,
+// exchange and unload words pass through the exchange port instead of the butterfly.
 module pse_partition #(
   parameter int CONFLICT_DEPTH = 8
 ) (
@@ -224,21 +225,26 @@ module pse_partition #(
     .rd_factor     (green_factor_read)
   );
 
-  // data cycle, shared with the exchange port
+  // data and select cycles, shared with the exchange port
   logic        data_read_a;
   logic [10:0] data_addr_a;
+  logic        select_read_a;
+  logic [10:0] select_addr_a;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       data_read_a <= 1'b0;
+      select_read_a <= 1'b0;
     end
     else begin
       data_read_a <= rd_a_en;
+      select_read_a <= data_read_a;
     end
   end
 
   always_ff @(posedge clk) begin
     data_addr_a <= rd_a_addr;
+    select_addr_a <= data_addr_a;
   end
 
   // The butterfly pipeline and its input registers are clocked only while a compute phase has
@@ -294,6 +300,50 @@ module pse_partition #(
     data_green_j <= green_j;
   end
 
+  // select cycle of compute issues
+  logic        select_op_valid;
+  logic        select_b_from_a;
+  logic [10:0] select_addr_b;
+  logic        select_write0;
+  logic        select_write1;
+  logic        select_write1_from_a;
+  logic        select_write1_upper;
+  logic        select_conj_b;
+  logic [2:0]  select_cmode;
+  logic        select_sh1;
+  logic        select_w_green;
+  logic [4:0]  select_tw_index;
+  logic        select_tw_conj;
+  logic        select_green_j;
+  logic [15:0] select_green;
+
+  always_ff @(posedge pipeline_clk) begin
+    if (!reset_n) begin
+      select_op_valid <= 1'b0;
+    end
+    else begin
+      select_op_valid <= data_op_valid;
+    end
+  end
+
+  // The Green store answers in the cycle after its read, like the banks, so its factor waits here.
+  always_ff @(posedge pipeline_clk) begin
+    select_b_from_a <= data_b_from_a;
+    select_addr_b <= data_addr_b;
+    select_write0 <= data_write0;
+    select_write1 <= data_write1;
+    select_write1_from_a <= data_write1_from_a;
+    select_write1_upper <= data_write1_upper;
+    select_conj_b <= data_conj_b;
+    select_cmode <= data_cmode;
+    select_sh1 <= data_sh1;
+    select_w_green <= data_w_green;
+    select_tw_index <= data_tw_index;
+    select_tw_conj <= data_tw_conj;
+    select_green_j <= data_green_j;
+    select_green <= green_factor_read;
+  end
+
   // butterfly inputs
   localparam int TAG_W = 24;
 
@@ -309,16 +359,16 @@ module pse_partition #(
   logic [15:0]      butterfly_in_green;
   logic             butterfly_in_green_j;
   logic [TAG_W-1:0] butterfly_in_tag;
-  logic [10:0]      data_write1_addr;
+  logic [10:0]      select_write1_addr;
 
-  // A split read brings A in its first data cycle and B in its second, so A has its own clock gate
+  // A split read brings A in its first select cycle and B in its second, so A has its own clock gate
   // to hold it. A self-paired split point reads once and uses the word for both operands.
   logic operand_a_clk;
 
   pse_clock_gate u_operand_a_gate (
     .clk         (clk),
     .rst_n       (reset_n),
-    .enable      (pipeline_enable && data_read_a),
+    .enable      (pipeline_enable && select_read_a),
     .test_enable (test_mode),
     .gated_clk   (operand_a_clk)
   );
@@ -328,7 +378,7 @@ module pse_partition #(
   end
 
   always_ff @(posedge pipeline_clk) begin
-    butterfly_in_b <= data_b_from_a ? rd_a_data : rd_b_data;
+    butterfly_in_b <= select_b_from_a ? rd_a_data : rd_b_data;
   end
 
   always_ff @(posedge pipeline_clk) begin
@@ -336,22 +386,22 @@ module pse_partition #(
       butterfly_in_valid <= 1'b0;
     end
     else begin
-      butterfly_in_valid <= data_op_valid;
+      butterfly_in_valid <= select_op_valid;
     end
   end
 
-  assign data_write1_addr = data_write1_from_a ? {data_addr_a[10] | data_write1_upper, data_addr_a[9:0]} : data_addr_b;
+  assign select_write1_addr = select_write1_from_a ? {select_addr_a[10] | select_write1_upper, select_addr_a[9:0]} : select_addr_b;
 
   always_ff @(posedge pipeline_clk) begin
-    butterfly_in_conj_b <= data_conj_b;
-    butterfly_in_cmode <= data_cmode;
-    butterfly_in_sh1 <= data_sh1;
-    butterfly_in_w_green <= data_w_green;
-    butterfly_in_tw_index <= data_tw_index;
-    butterfly_in_tw_conj <= data_tw_conj;
-    butterfly_in_green <= green_factor_read;
-    butterfly_in_green_j <= data_green_j;
-    butterfly_in_tag <= {data_write0, data_addr_a, data_write1, data_write1_addr};
+    butterfly_in_conj_b <= select_conj_b;
+    butterfly_in_cmode <= select_cmode;
+    butterfly_in_sh1 <= select_sh1;
+    butterfly_in_w_green <= select_w_green;
+    butterfly_in_tw_index <= select_tw_index;
+    butterfly_in_tw_conj <= select_tw_conj;
+    butterfly_in_green <= select_green;
+    butterfly_in_green_j <= select_green_j;
+    butterfly_in_tag <= {select_write0, select_addr_a, select_write1, select_write1_addr};
   end
 
   // butterfly
@@ -396,8 +446,8 @@ module pse_partition #(
     .load_active    (load_active),
     .exchange_phase (exchange_phase),
     .unload_phase   (unload_phase),
-    .read_valid     (data_read_a),
-    .read_addr      (data_addr_a),
+    .read_valid     (select_read_a),
+    .read_addr      (select_addr_a),
     .read_data      (rd_a_data),
     .xbar_in_valid  (xbar_in_valid),
     .xbar_in_data   (xbar_in_data),

@@ -41,9 +41,9 @@ module pse_pass_ctrl #(
 
   import pse_pkg::*;
 
-  // An issue taken in cycle I reads in I + 1 and writes in I + 3 + BUTTERFLY_LATENCY. The count starts
+  // An issue taken in cycle I reads in I + 1 and writes in I + 4 + BUTTERFLY_LATENCY. The count starts
   // one above that so that it ends on the cycle after the write, when held_empty has seen it.
-  localparam int FLIGHT_CYCLES = BUTTERFLY_LATENCY + 3;
+  localparam int FLIGHT_CYCLES = BUTTERFLY_LATENCY + 4;
 
   // The decision uses the count at the start of the issue cycle. Reads in that cycle and in the
   // issue's own read cycle can each add two entries before the next decision sees them.

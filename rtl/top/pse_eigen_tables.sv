@@ -27,8 +27,8 @@ module pse_eigen_tables (
   logic [15:0] x_table [32];
   logic [15:0] y_table [32];
   logic [15:0] z_table [16];
-  logic [15:0] x_read;
-  logic [15:0] y_read;
+  logic [31:0] x_read;
+  logic [31:0] y_read;
   logic [15:0] z_read;
 
   // One gate for each entry replaces the 16 enable muxes of its flops. Nothing but data sits behind
@@ -47,6 +47,10 @@ module pse_eigen_tables (
 
     always_ff @(posedge entry_clk) begin
       entry <= write_data;
+    end
+
+    always_ff @(posedge clk) begin
+      x_read[i] <= read_table == TABLE_X && read_index == 5'(i);
     end
 
     assign x_table[i] = entry;
@@ -68,6 +72,10 @@ module pse_eigen_tables (
       entry <= write_data;
     end
 
+    always_ff @(posedge clk) begin
+      y_read[i] <= read_table == TABLE_Y && read_index == 5'(i);
+    end
+
     assign y_table[i] = entry;
   end
 
@@ -87,21 +95,25 @@ module pse_eigen_tables (
       entry <= write_data;
     end
 
+    always_ff @(posedge clk) begin
+      z_read[i] <= read_table == TABLE_Z && read_index[3:0] == 4'(i);
+    end
+
     assign z_table[i] = entry;
   end
 
   // register port read
-  assign x_read = x_table[read_index];
-  assign y_read = y_table[read_index];
-  assign z_read = z_table[read_index[3:0]];
-
+  // read_data follows read_index and read_table by one cycle. Every entry registers its own decoded
+  // select, so each select register drives only the 16 gates of its entry.
   always_comb begin
-    case (read_table)
-      TABLE_X: read_data = x_read;
-      TABLE_Y: read_data = y_read;
-      TABLE_Z: read_data = z_read;
-      default: read_data = '0;
-    endcase
+    read_data = '0;
+    for (int i = 0; i < 32; i++) begin
+      read_data |= {16{x_read[i]}} & x_table[i];
+      read_data |= {16{y_read[i]}} & y_table[i];
+    end
+    for (int i = 0; i < 16; i++) begin
+      read_data |= {16{z_read[i]}} & z_table[i];
+    end
   end
 
   // refill reads

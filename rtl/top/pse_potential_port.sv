@@ -1,8 +1,8 @@
 // Potential stream output with its credit-controlled FIFO.
-// One unload read brings eight words at once, and they are written as two beats into one of four
-// slots. Lane i of the first beat comes from partition i and of the second from partition i + 4.
-// Every beat that leaves returns one credit to the sequencer. pot_data comes straight from a
-// register that always holds the beat at the next read position, so the output has no logic after it.
+// One unload read brings eight words at once, which are written into a slot as an even beat (partitions
+// 0 to 3) and an odd beat (partitions 4 to 7). pot_valid and pot_data come from one output register
+// stage, and pot_ready only decides whether that stage holds its beat or loads the next one. The FIFO
+// pointers and the credit return follow pot_ready one cycle later, through its own register.
 module pse_potential_port (
   input  logic             clk,
   input  logic             rst_n,
@@ -32,33 +32,49 @@ module pse_potential_port (
     end
   end
 
-  logic [3:0][7:0][63:0] slots;
-  logic                  arrive;
-  logic                  leave;
-  logic [1:0]            write_slot;
-  logic [2:0]            read_beat;
-  logic [3:0]            beat_count;
-  logic [3:0]            beat_count_next;
-  logic [2:0]            read_beat_ahead;
-  logic [7:0][63:0]      stay_words;
-  logic [7:0][63:0]      ahead_words;
-  logic [255:0]          stay_beat;
-  logic [255:0]          ahead_beat;
+  localparam int SLOTS = 6;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int FILL_BITS = $clog2(2 * SLOTS + 1);
+
+  logic [SLOTS-1:0][255:0]     even_beats;
+  logic [SLOTS-1:0][255:0]     odd_beats;
+  logic                        arrive;
+  logic [SLOT_BITS-1:0]        write_slot;
+  logic [SLOT_BITS-1:0]        even_slot;
+  logic [SLOT_BITS-1:0]        odd_slot;
+  logic                        head_odd;
+  logic [FILL_BITS-1:0]        fill;
+  logic [FILL_BITS-1:0]        fill_next;
+  logic                        ready_seen;
+  logic                        offered;
+  logic                        taken;
+  logic                        empty;
+  logic                        bypass;
+  logic [255:0]                even_beat;
+  logic [255:0]                odd_beat;
+  logic [255:0]                stored_beat;
+  logic                        next_valid;
+  logic [255:0]                next_beat;
+  logic                        stay_valid;
+  logic [255:0]                stay_beat;
+
+  function automatic logic [SLOT_BITS-1:0] slot_after(logic [SLOT_BITS-1:0] slot);
+    return slot == SLOT_BITS'(SLOTS - 1) ? '0 : slot + 1'b1;
+  endfunction
 
   // Partition 7 is the nearest source, so its valid bit writes the slot for all eight. The slot gates
   // latch their enable half a cycle after the source register, which only a short wire allows.
   assign arrive = word_valid[7];
-  assign leave = pot_valid && pot_ready;
 
   // slot storage
-  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic             slot_clk;
     logic [7:0][63:0] slot_words;
 
     pse_clock_gate u_clock_gate (
       .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (arrive && write_slot == 2'(slot)),
+      .enable      (arrive && write_slot == SLOT_BITS'(slot)),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );
@@ -67,63 +83,86 @@ module pse_potential_port (
       slot_words <= word_data;
     end
 
-    assign slots[slot] = slot_words;
+    assign even_beats[slot] = slot_words[3:0];
+    assign odd_beats[slot] = slot_words[7:4];
   end
 
-  // pointers and fill
-  always_comb begin
-    beat_count_next = beat_count;
-    if (arrive) begin
-      beat_count_next = beat_count_next + 4'd2;
-    end
-    if (leave) begin
-      beat_count_next = beat_count_next - 4'd1;
-    end
+  // pot_ready register
+  // The FIFO side sees each edge one cycle late. At the last edge the output stage took a beat from the
+  // slots if it was empty or its beat left, and it found one.
+  always_ff @(posedge clk) begin
+    ready_seen <= pot_ready;
   end
+
+  assign taken = (!offered || ready_seen) && pot_valid;
+  assign credit_return = offered && ready_seen;
+
+  // pointers and fill
+  // fill and the read pointers still include the beat taken at the last edge.
+  assign fill_next = fill - FILL_BITS'(taken) + (arrive ? FILL_BITS'(2) : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= '0;
-      read_beat <= '0;
-      beat_count <= '0;
-      pot_valid <= 1'b0;
-      credit_return <= 1'b0;
+      even_slot <= '0;
+      odd_slot <= '0;
+      head_odd <= 1'b0;
+      fill <= '0;
+      offered <= 1'b0;
     end else begin
       if (arrive) begin
-        write_slot <= write_slot + 2'd1;
+        write_slot <= slot_after(write_slot);
       end
-      if (leave) begin
-        read_beat <= read_beat + 3'd1;
+      if (taken) begin
+        head_odd <= !head_odd;
+        if (head_odd) begin
+          odd_slot <= slot_after(odd_slot);
+        end else begin
+          even_slot <= slot_after(even_slot);
+        end
       end
-      beat_count <= beat_count_next;
-      pot_valid <= beat_count_next != '0;
-      credit_return <= leave;
+      fill <= fill_next;
+      offered <= pot_valid;
     end
   end
 
-  // output register
-  // Both candidates, the beat at the read position and the one after it, are selected from the
-  // slots ahead of pot_ready, which then only picks one of the two. A beat that is written in this
-  // cycle is not in its slot yet, so it is taken from word_data.
-  assign read_beat_ahead = read_beat + 3'd1;
-  assign stay_words = arrive && write_slot == read_beat[2:1] ? word_data : slots[read_beat[2:1]];
-  assign ahead_words = arrive && write_slot == read_beat_ahead[2:1] ? word_data : slots[read_beat_ahead[2:1]];
+  // next beat
+  // A beat written in this cycle is not in its slot yet, so with the slots empty it comes from word_data.
+  assign empty = fill == FILL_BITS'(taken);
+  assign bypass = arrive && empty;
+  assign next_valid = arrive || !empty;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign stay_beat[64*lane +: 64] = read_beat[0] ? stay_words[lane + 4] : stay_words[lane];
-    assign ahead_beat[64*lane +: 64] = read_beat_ahead[0] ? ahead_words[lane + 4] : ahead_words[lane];
+  assign even_beat = even_beats[even_slot];
+  assign odd_beat = odd_beats[odd_slot];
+  // The next read position is even when head_odd equals taken.
+  assign stored_beat = head_odd == taken ? even_beat : odd_beat;
+  assign next_beat = bypass ? word_data[3:0] : stored_beat;
+
+  // output stage
+  // Both choices are settled from registers before pot_ready arrives, so pot_ready only drives the last
+  // select in front of each flop.
+  assign stay_valid = pot_valid || next_valid;
+  assign stay_beat = pot_valid ? pot_data : next_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pot_valid <= 1'b0;
+    end else begin
+      pot_valid <= pot_ready ? next_valid : stay_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    pot_data <= leave ? ahead_beat : stay_beat;
+    pot_data <= pot_ready ? next_beat : stay_beat;
   end
 
-  // all eight words together, never more than the credits allow
+  // all eight words together, never more than the slots hold
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n) begin
       assert (word_valid == 8'h00 || word_valid == 8'hff);
-      assert (!arrive || beat_count_next <= 4'd8);
+      assert (fill >= FILL_BITS'(taken));
+      assert (!arrive || fill_next <= FILL_BITS'(2 * SLOTS));
     end
   end
 `endif

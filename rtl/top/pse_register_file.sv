@@ -37,6 +37,15 @@ module pse_register_file (
   logic write_access;
   logic table_hit;
 
+  logic        read_id;
+  logic        read_wall;
+  logic        read_status;
+  logic [1:0]  read_cycles;
+  logic [1:0]  read_count;
+  logic        read_table_hit;
+  logic [31:0] read_cycles_data;
+  logic [31:0] read_count_data;
+
   // An access that meets the first reset cycle writes nothing, not even the tables, which have no reset.
   assign write_access = access_valid && access_write && rst_n;
 
@@ -64,16 +73,35 @@ module pse_register_file (
     end
   end
 
-  // read data
-  always_comb begin
-    case (access_addr)
-      ADDR_ID:           access_rdata = ID_VALUE;
-      ADDR_WALL:         access_rdata = {31'd0, wall};
-      ADDR_STATUS:       access_rdata = {24'd0, status};
-      ADDR_SOLVE_CYCLES: access_rdata = solve_cycles;
-      ADDR_SOLVE_COUNT:  access_rdata = solve_count;
-      default:           access_rdata = table_hit ? {16'd0, table_rdata} : 32'd0;
-    endcase
+  // read select
+  // We register the decoded address and select the data in the next cycle. Each 32-bit counter gets one
+  // select register per 16-bit half, and keep stops synthesis from merging the two again.
+  always_ff @(posedge clk) begin
+    read_id <= access_addr == ADDR_ID;
+    read_wall <= access_addr == ADDR_WALL;
+    read_status <= access_addr == ADDR_STATUS;
+    read_table_hit <= table_hit;
   end
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    (* keep *) always_ff @(posedge clk) begin
+      read_cycles[half] <= access_addr == ADDR_SOLVE_CYCLES;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      read_count[half] <= access_addr == ADDR_SOLVE_COUNT;
+    end
+
+    assign read_cycles_data[16*half +: 16] = {16{read_cycles[half]}} & solve_cycles[16*half +: 16];
+    assign read_count_data[16*half +: 16] = {16{read_count[half]}} & solve_count[16*half +: 16];
+  end
+
+  // read data
+  assign access_rdata = ({32{read_id}} & ID_VALUE)
+                      | {31'd0, read_wall && wall}
+                      | ({32{read_status}} & {24'd0, status})
+                      | read_cycles_data
+                      | read_count_data
+                      | {16'd0, {16{read_table_hit}} & table_rdata};
 
 endmodule

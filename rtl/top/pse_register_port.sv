@@ -1,8 +1,8 @@
 // Register port crossing from reg_clk into the core clock.
 // The reg_clk side captures a request with its address and data and raises a request level. The core
-// side synchronizes it, copies the held fields, makes the access once and raises an acknowledge level,
-// which it keeps until the request falls. The reg_clk side then returns reg_ack with the read data and
-// holds both until the host lowers reg_req.
+// side synchronizes it, copies the held fields and makes the access once. One cycle after the access it
+// takes the read data and raises an acknowledge level, which it keeps until the request falls. The
+// reg_clk side then returns reg_ack with the read data and holds both until the host lowers reg_req.
 module pse_register_port (
   input  logic        reg_clk,
   input  logic        port_rst_n,
@@ -38,6 +38,8 @@ module pse_register_port (
 
   logic        request_sync;
   logic        acknowledge_level;
+  logic        access_take;
+  logic        result_valid;
   logic [31:0] read_data;
 
   // reg_clk side
@@ -111,14 +113,20 @@ module pse_register_port (
     .q   (request_sync)
   );
 
-  // Nothing is acknowledged while the core is in reset. A request still raised after the reset is taken again.
+  assign access_take = request_sync && !acknowledge_level && !access_valid && !result_valid;
+
+  // The register file registers its read select at the access, so its read data is valid in the
+  // result_valid cycle after it. Nothing is acknowledged while the core is in reset. A request still
+  // raised after the reset is taken again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
+      result_valid <= 1'b0;
       acknowledge_level <= 1'b0;
     end else begin
-      access_valid <= request_sync && !acknowledge_level && !access_valid;
-      if (access_valid) begin
+      access_valid <= access_take;
+      result_valid <= access_valid;
+      if (result_valid) begin
         acknowledge_level <= 1'b1;
       end else if (!request_sync) begin
         acknowledge_level <= 1'b0;
@@ -127,7 +135,7 @@ module pse_register_port (
   end
 
   always_ff @(posedge clk) begin
-    if (request_sync && !acknowledge_level && !access_valid) begin
+    if (access_take) begin
       access_write <= held_write;
       access_addr <= held_addr;
       access_wdata <= held_wdata;
@@ -135,7 +143,7 @@ module pse_register_port (
   end
 
   always_ff @(posedge clk) begin
-    if (access_valid) begin
+    if (result_valid) begin
       read_data <= access_rdata;
     end
   end

@@ -51,7 +51,7 @@ module pse_sequencer (
 
   localparam logic [10:0] READS = 11'd1024;
   localparam logic [11:0] BEATS = 12'd2048;
-  localparam logic [3:0]  CREDITS = 4'd8;
+  localparam logic [3:0]  CREDITS = 4'd12;
 
   logic [7:0]  done_seen;
   logic        all_done;
