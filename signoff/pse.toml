@@ -82,7 +82,7 @@ from = ["u_register_port.read_data"]
 reason = "written once per access before the acknowledge rises, and copied into reg_rdata once the synchronized acknowledge is seen"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the sixteen chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the sixteen chains are stitched after global placement; test_mode, which opens every clock gate for shift, is compared at 0 as in mission mode"

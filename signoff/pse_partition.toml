@@ -37,10 +37,10 @@ from = ["part_id"]
 reason = "tied to the partition number at the top and constant while the clock runs"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the four chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the four chains are stitched after global placement; test_mode, which opens every clock gate for shift, is compared at 0 as in mission mode"
 
 # The odd twiddle entries above 8 are never addressed. The x and y passes read even entries
 # (2 times the bin step), the z passes multiples of 4, the split 16, the re-pack 0, and the

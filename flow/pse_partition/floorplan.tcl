@@ -66,22 +66,86 @@ set columns [list \
   $middle R0 [lrange $grids 1 3] \
   [expr {$middle + $column_width}] MY [lrange $grids 4 6] \
   $east R0 [list [lindex $greens 1] [lindex $grids 7]]]
+# Stacked SRAMs stand two rows apart. Abutted, the router left 6 M4 spacing markers between an
+# SRAM's obstruction and the rdata[0] wire of the SRAM above it.
+set stack_gap [expr {2 * $row_height}]
+set column_tops {}
 foreach {x orientation stack} $columns {
   set y $south
   foreach inst $stack {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $stack_gap}]
   }
+  lappend column_tops [expr {$y - $stack_gap}]
 }
 puts [format "channels %.2f um, columns %.2f um tall" $channel_width [expr {$green_height + $grid_height}]]
 
 # North-edge pins
-# Control and test pins sit over channel 1, the exchange and refill pins over channel 2,
-# and the clock between the middle columns.
-set control [ports_by_name {rst_n part_id* seq_* scan_en test_mode scan_in* scan_out*}]
-set data [ports_by_name {green_* xbar_in_* xbar_out_*}]
-set channel_1 [expr {$west + $column_width + $channel_width / 2}]
-set channel_2 [expr {$middle + 2 * $column_width + $channel_width / 2}]
-place_pin_row $control $pin_layer north $channel_1
-place_pin_row $data $pin_layer north $channel_2
-place_pin_row [get_ports clk] $pin_layer north [expr {$middle + $column_width}]
+# Every pin stands over a column, so that its port register can sit in the strip between that
+# column's top and the edge: control and refill pins over the west column, the clock between the
+# middle columns, the inbound exchange pins over the middle east one and the outbound ones over the
+# east column.
+set pin_pitch [expr {2 * [[[ord::get_db_tech] findLayer $pin_layer] getPitch] / double($dbu)}]
+set clock_x [expr {$middle + $column_width}]
+set west_pins [ports_by_name {rst_n part_id* seq_* scan_en test_mode scan_in* scan_out* green_*}]
+set middle_pins [ports_by_name {xbar_in_*}]
+set east_pins [ports_by_name {xbar_out_*}]
+place_pin_row $west_pins $pin_layer north [expr {$west + $column_width / 2}]
+place_pin_row $middle_pins $pin_layer north [expr {$clock_x + 0.5 + [llength $middle_pins] * $pin_pitch / 2}]
+place_pin_row $east_pins $pin_layer north [expr {$east + $column_width / 2}]
+place_pin_row [get_ports clk] $pin_layer north $clock_x
+
+# Port registers
+# Each group of port registers is held in the strip under its pins. Left free, the placer spread
+# them over both channels, and the tree reached the Green store's port registers 73.5 ps apart
+# from the others.
+set block [ord::get_db_block]
+set strip_north [expr {round(($core_margin + $core_height) * $dbu)}]
+lassign $column_tops west_top middle_top - east_top
+set halo_y [lindex $macro_halo 1]
+set strips [list \
+  west_ports $west $west_top \
+    [concat [get_fanout -from [ports_by_name {rst_n part_id* seq_* green_*}] -endpoints_only -only_cells -flat] \
+      [get_fanin -to [get_ports seq_done] -startpoints_only -only_cells -flat]] \
+  middle_ports $middle $middle_top \
+    [get_fanout -from [ports_by_name {xbar_in_*}] -endpoints_only -only_cells -flat] \
+  east_ports $east $east_top \
+    [get_fanin -to [ports_by_name {xbar_out_*}] -startpoints_only -only_cells -flat]]
+foreach {name x_min top cells} $strips {
+  set x_max [expr {$x_min + ($name eq "middle_ports" ? 2 : 1) * $column_width}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x_min * $dbu)}] [expr {round(($top + $halo_y) * $dbu)}] \
+    [expr {round($x_max * $dbu)}] $strip_north
+  set group [odb::dbGroup_create $region $name]
+  # A start point that is an input port comes back as the block itself, which holds no place
+  foreach cell [lsort -unique $cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+  }
+  puts [format "%s: %d port registers in the strip above %.2f um" $name [llength [$group getInsts]] $top]
+}
+
+# Channel read registers
+# Each channel's read registers stand in a strip along the middle column whose read pins face that
+# channel, so that only flop outputs cross the middle columns. The placer keeps other cells out of
+# a fence, so the strips are only as wide as the registers need.
+set read_strip 4.0
+set halo_x [lindex $macro_halo 0]
+set west_strip [list [expr {$middle - $halo_x - $read_strip}] [expr {$middle - $halo_x}]]
+set east_strip [list [expr {$middle + 2 * $column_width + $halo_x}] \
+  [expr {$middle + 2 * $column_width + $halo_x + $read_strip}]]
+foreach {name side strip} [list west_reads west $west_strip east_reads east $east_strip] {
+  set region [odb::dbRegion_create $block $name]
+  lassign $strip x_min x_max
+  odb::dbBox_create $region [expr {round($x_min * $dbu)}] [expr {round($south * $dbu)}] \
+    [expr {round($x_max * $dbu)}] [expr {round($middle_top * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {[string match "u_bank_array.rd_?_${side}_q*" [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+  puts "$name: [llength [$group getInsts]] registers"
+}

@@ -28,6 +28,8 @@ set sdc_shift $sdc_dir/pse_partition.shift.sdc
 
 # Floorplan
 set core_utilization 0.52
+# The outline was fixed at RTL freeze from 52% starting utilization (a 172.854 x 142.830 um die)
+set core_size {171.774 141.750}
 set core_extra_width 30.0
 set core_margin 0.54
 set pin_layer M5
@@ -36,11 +38,14 @@ set tap_distance 25
 
 # Power grid
 # M1 and M2 rails, M5 and M6 straps, the SRAMs' M4 pins reached from M5. The M6 straps are
-# the partition's supply pins.
+# the partition's supply pins, and the top draws each partition's current through them. At
+# 0.288 um every 5.4 um the top read 2.99% of drop, and 2.12% on a copy with a third of their
+# resistance. They are now as wide as M6 may be and 3.6 um apart, which leaves M6 about 70% of
+# its tracks for signals.
 set grid_pin_layers M6
 set grid_straps {
   M5 0.12 0.072 5.4 0.3
-  M6 0.288 0.096 5.4 0.513
+  M6 0.544 0.096 3.6 0.385
 }
 set grid_connects {
   {-layers {M1 M2}}

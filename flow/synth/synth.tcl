@@ -47,10 +47,14 @@ foreach module $keep_modules {
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -flatten -run :fine {*}$synth_args
 synth -top $design -flatten -noabc -extra-map $kogge_stone -run fine:check {*}$synth_args
-opt -purge
 
-# Flops take their register names, for readable timing reports and synchronizer lists
+# Flops take their register names, for readable timing reports, synchronizer lists and the
+# register pairing of the equivalence checks. They are named while the flattened submodules' port
+# wires still stand beside their parents' nets: named after opt -purge, a register on a
+# submodule's output took the parent's net name (b_from_a for u_addr_gen.b_from_a), and 353
+# registers found no partner in the RTL.
 yosys rename -wire {t:$_*DFF*}
+opt -purge
 
 # Flops
 set dont_use_args {}
