@@ -7,6 +7,34 @@ check_constraints
 
 with_synchronizers_released buffer_ports
 
+# South port buffers
+# At the top, the buffers of the south pins go to the margin rows at their channels' feet, which
+# hold nothing else.
+if {[info exists south_port_reach]} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block south_ports]
+  $region setRegionType EXCLUSIVE
+  foreach row [$block getRows] {
+    if {[string match south_row_* [$row getName]]} {
+      set box [$row getBBox]
+      odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  set group [odb::dbGroup_create $region south_ports]
+  set buffers 0
+  foreach port [ports_by_name {clk rst_n reg_* scan_* test_mode}] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match {input*} [$inst getName]] || [string match {output*} [$inst getName]]} {
+        $group addInst $inst
+        incr buffers
+      }
+    }
+  }
+  puts "south port buffers fenced: $buffers"
+}
+
 # The placer's timing-driven buffering stops on a net into a dont_touch flop (RSZ-3006)
 with_synchronizers_released {
   tee -variable placement_log "global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1"

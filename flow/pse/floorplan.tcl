@@ -40,20 +40,46 @@ foreach entry $partitions {
   }
 }
 
-# Spine rows
-# Only the spine keeps its rows. The strips between the partitions and the die edge would
-# otherwise draw the register port towards its south pins, 150 um from the logic it serves.
+# Rows
+# Only the spine and the south margin at the foot of the pin channels keep their rows. Rows in
+# the strips between the partitions and the die edge would otherwise draw the register port
+# towards its south pins, 150 um from the logic it serves. The margin rows hold the south ports'
+# buffers alone (a fence at global placement), which drive their wires up the channels.
 set band_south [expr {round(($spine_south + [lindex $macro_halo 1]) * $dbu)}]
 set band_north [expr {round(($spine_north - [lindex $macro_halo 1]) * $dbu)}]
+set margin_north [expr {round(($die_margin - [lindex $macro_halo 1]) * $dbu)}]
 set removed 0
+set margin_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[$box yMax] <= $margin_north} {
+    lappend margin_rows [list [$row getSite] [$box yMin] [$row getOrient]]
+  }
   if {[$box yMin] < $band_south || [$box yMax] > $band_north} {
     odb::dbRow_destroy $row
     incr removed
   }
 }
 puts "rows outside the spine removed: $removed"
+
+# Channel feet on the south edge, west to east
+set channel_feet {}
+for {set gap 1} {$gap <= 3} {incr gap} {
+  lappend channel_feet [expr {$die_margin + $gap * ($partition_width + $channel_width) - $channel_width / 2}]
+}
+set foot_rows_width [expr {2 * $south_port_reach}]
+set site_width_dbu [expr {round($site_width * $dbu)}]
+set foot_sites [expr {int($foot_rows_width / $site_width)}]
+set index 0
+foreach foot [lrange $channel_feet 0 end] {
+  set x [expr {round(($foot - $south_port_reach) / $site_width) * $site_width_dbu}]
+  foreach entry $margin_rows {
+    lassign $entry site y orient
+    odb::dbRow_create $block south_row_$index $site $x $y $orient HORIZONTAL $foot_sites $site_width_dbu
+    incr index
+  }
+}
+puts "south margin rows kept: $index"
 
 # Spine pins
 # The pass-through bits sit at the same heights on both edges, after equal groups of stream pins.
@@ -64,11 +90,14 @@ place_pin_row $west $side_pin_layer west $spine_centre
 place_pin_row $east $side_pin_layer east $spine_centre
 
 # South pins
-# The clock enters at the centre of the south edge, below the middle channel.
-set centre [expr {$die_width / 2}]
-place_pin_row [get_ports clk] $south_pin_layer south $centre
-place_pin_row [ports_by_name {rst_n reg_*}] $south_pin_layer south [expr {$centre - 40}]
-place_pin_row [ports_by_name {scan_* test_mode}] $south_pin_layer south [expr {$centre + 40}]
+# The clock enters at the foot of the middle channel, the resets and the register port at the foot
+# of the channel west of it, and the test pins east of it. Each group's wires run up its channel
+# to the spine, where a pin over a partition left 52 port nets a partition's height of wire before
+# their first buffer.
+lassign $channel_feet register_foot clock_foot test_foot
+place_pin_row [get_ports clk] $south_pin_layer south $clock_foot
+place_pin_row [ports_by_name {rst_n reg_*}] $south_pin_layer south $register_foot
+place_pin_row [ports_by_name {scan_* test_mode}] $south_pin_layer south $test_foot
 
 # Pass-through banks
 # Fences keep the first flop stage about 150 um from the west edge and the second about
@@ -96,13 +125,14 @@ fence pass_east $east_bank $east_x [expr {$east_x + $pass_region_width}] $fence_
 
 # Stream port banks
 # The charge input registers and the potential output register stand by their own edges, because
-# each stream has only 375 ps outside. The output register's last two levels of select go with it,
-# since pot_ready drives them from the same edge.
+# each stream has only 375 ps outside. The output register's last two levels of select and the
+# pot_ready register go with it, since pot_ready drives them from the same edge.
 set charge_bank [get_fanout -from [get_ports {chg_valid chg_data*}] -endpoints_only -only_cells -flat]
 set potential_registers [get_fanin -to [get_ports {pot_valid pot_data*}] -startpoints_only -only_cells -flat]
 set potential_inputs [get_pins -of_objects $potential_registers -filter "direction == input && name == D"]
 set potential_bank [concat $potential_registers \
   [get_fanin -to $potential_inputs -levels 2 -only_cells -flat]]
+lappend potential_bank {*}[get_fanout -from [get_ports pot_ready] -endpoints_only -only_cells -flat]
 set potential_bank [lsort -unique $potential_bank]
 set west_x [expr {$die_margin + [lindex $macro_halo 0]}]
 set east_x [expr {$die_width - $die_margin - [lindex $macro_halo 0] - $stream_region_width}]

@@ -29,6 +29,8 @@ set sdc_shift $sdc_dir/pse.shift.sdc
 # between the rows holds the top's logic.
 set die_margin 5.0
 set channel_width 10.0
+# The south ports' buffers stand in margin rows this far either side of their channel's foot
+set south_port_reach 20.0
 set spine_height 80.0
 set core_margin 1.08
 set pass_stage_distance 150.0
