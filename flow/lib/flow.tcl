@@ -48,6 +48,10 @@ proc read_constraints {sdc} {
   }
 
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  # The platform's script sets the clock wire estimate too, which undid the level's own setting
+  # whenever a stage read its constraints after the tree
+  global clock_wire_layer
+  set_wire_rc -clock -layer $clock_wire_layer
   foreach {layer resistance} $upper_layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
   }

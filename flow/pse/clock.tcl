@@ -1,6 +1,6 @@
 # Top clock tree: the spine's registers, then a trunk of their own for the eight partitions
 
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 
 # Partition clock pins off the port's net
 # As plain sinks of the tree the pins were clocked with the spine's registers, and the flops behind

@@ -81,6 +81,8 @@ set max_routing_layer M7
 set signal_layers $min_routing_layer-$max_routing_layer
 set layer_adjustment 0.25
 set clock_layers M4-M7
+# The tree's wires are estimated on M5, where it is routed, in place of the platform's 51 ohm/um
+set clock_wire_layer M5
 
 # Placement
 set place_density 0.60

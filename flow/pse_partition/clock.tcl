@@ -1,7 +1,6 @@
 # Partition clock tree
 
-# The platform's clock wire estimate (51 ohm/um) is well above M5, where the tree is routed
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 
 # The SRAM clock pins join the tree after it is built, because the builder gives macros a tree
 # of their own that is clocked well ahead of the flops

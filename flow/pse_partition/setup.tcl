@@ -38,14 +38,13 @@ set tap_distance 25
 
 # Power grid
 # M1 and M2 rails, M5 and M6 straps, the SRAMs' M4 pins reached from M5. The M6 straps are
-# the partition's supply pins, and the top draws each partition's current through them. At
-# 0.288 um every 5.4 um the top read 2.99% of drop, and 2.12% on a copy with a third of their
-# resistance. They are now as wide as M6 may be and 3.6 um apart, which leaves M6 about 70% of
-# its tracks for signals.
+# the partition's supply pins. M6 is the only horizontal layer over the SRAM columns, so the
+# straps stay narrow: at 0.544 um every 3.6 um global routing overflowed in 2,427 gcells over the
+# middle columns.
 set grid_pin_layers M6
 set grid_straps {
   M5 0.12 0.072 5.4 0.3
-  M6 0.544 0.096 3.6 0.385
+  M6 0.288 0.096 5.4 0.513
 }
 set grid_connects {
   {-layers {M1 M2}}
@@ -62,6 +61,8 @@ set max_routing_layer M6
 set signal_layers $min_routing_layer-$max_routing_layer
 set layer_adjustment 0.25
 set clock_layers M4-M6
+# The tree's wires are estimated on M5, where it is routed, in place of the platform's 51 ohm/um
+set clock_wire_layer M5
 
 # Placement
 set place_density 0.60
