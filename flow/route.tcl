@@ -4,11 +4,12 @@ source flow/lib/flow.tcl
 set ::clock_tree_built 1
 open_stage 5_2_repair2
 
-# The partition's global route reserves 15% of each layer's tracks for detailed routing rather
+# The partition's global route reserves 10% of each layer's tracks for detailed routing rather
 # than the 25% its other stages estimate with. At 25% the repaired partition overflowed two edges
-# by one track each beside its clock pin (GRT-0116), and at 20% the partition with every pin over
-# a column overflowed 8 gcells over the middle columns' north end.
-set route_adjustment [dict get {pse_partition 0.15 pse 0.25} $level]
+# by one track each beside its clock pin (GRT-0116). With every pin over a column it overflowed 8
+# gcells over the middle columns' north end at 20%, and 3 at 15% where the inbound exchange
+# registers' strip meets channel 2; GRT-0704 suggested 10%.
+set route_adjustment [dict get {pse_partition 0.10 pse 0.25} $level]
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_iterations 30 -congestion_report_file $build/5_2_route.congestion.rpt
 estimate_parasitics -global_routing
