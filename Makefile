@@ -162,6 +162,8 @@ views-partition: $(if $(filter 5_place,$(VIEW_STAGE)),place-partition,final-part
 # Checks on every landing
 include mk/ci.mk
 include mk/signoff.mk
+include mk/handoff.mk
+include mk/eco.mk
 
 clean:
 	rm -rf $(BUILD)/pse_partition $(BUILD)/pse

@@ -1,0 +1,17 @@
+# pse: kit update ECO on the final database
+source flow/lib/flow.tcl
+
+# The partition's views come from its own kit ECO
+set block_views $::env(FLOW_BLOCK_VIEWS)
+set macro_libs [list $block_views/pse_partition_slow.lib $block_views/pse_partition_fast.lib]
+set macro_lefs [list $block_views/pse_partition.lef]
+
+# Global routing adjustment of the post-route repair stage
+set route_adjustment 0.25
+
+# With the untouched nets' wires kept, the router found no access point on a slot register's D pin
+# beside the new buffers (DRT-1231), so every net is routed again along its old guides, as in the
+# top's post-route repair stage.
+set reroute_all 1
+
+source flow/kit_eco.tcl

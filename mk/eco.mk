@@ -1,0 +1,79 @@
+# Kit update and the ECO that closes it: make kit-update, make banned-cells
+
+# ---- kit update and banned cells --------------------------------------------------------------
+
+KIT := $(BUILD)/kit_update
+KIT_FILES := $(KIT)/kit.tcl $(KIT)/kit.json $(KIT)/banned.txt $(KIT)/dont_use.txt $(KIT)/setRC.tcl \
+	$(KIT)/rcx_patterns.rules $(KIT)/lef/asap7_tech_1x_201209.lef
+ECO_NETLISTS := $(BUILD)/pse_partition_eco/6_final.v $(BUILD)/pse_eco/6_final.v
+
+.PHONY: kit-update banned-cells
+
+# The Liberty files under $(KIT)/lib follow the platform's names; kit.json lists them.
+kit-update:
+	@mkdir -p $(KIT)
+	@$(STAMP) $(KIT)/kit_update.stamp --env FLOW_HOME --log $(KIT)/logs/kit_update.log \
+	  --inputs scripts/kit_update.py \
+	  --outputs $(KIT_FILES) \
+	  -- $(PYTHON) scripts/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(KIT)
+
+# both levels' ECO netlists, the partition's too since the top holds it as a block
+banned-cells: kit-update
+	$(PYTHON) scripts/banned_cells.py --banned $(KIT)/banned.txt $(ECO_NETLISTS)
+
+# ---- ECO stages ---------------------------------------------------------------------------------
+
+KIT_ECO_PARTITION := $(BUILD)/pse_partition_eco
+KIT_ECO_TOP := $(BUILD)/pse_eco
+KIT_ECO_VIEWS := $(KIT_ECO_PARTITION)/views
+KIT_ECO_VIEW_FILES := $(KIT_ECO_VIEWS)/pse_partition.lef $(KIT_ECO_VIEWS)/pse_partition_slow.lib \
+	$(KIT_ECO_VIEWS)/pse_partition_fast.lib $(KIT_ECO_VIEWS)/pse_partition_typical.lib
+KIT_INPUTS := $(filter-out $(KIT)/lef/%,$(KIT_FILES)) $(KIT)/lef $(KIT)/lib
+KIT_ECO_ENV := FLOW_KIT=$(KIT)/kit.tcl
+
+# Each ECO stands on its level's frozen final database. ECO_FROZEN_DEPS= takes the databases as
+# they are, without make looking at the frozen stages.
+ECO_FROZEN_DEPS ?= yes
+
+.PHONY: kit-eco kit-eco-partition kit-eco-top
+
+kit-eco: kit-eco-partition kit-eco-top
+
+kit-eco-partition: kit-update $(if $(ECO_FROZEN_DEPS),final-partition)
+	@mkdir -p $(KIT_ECO_PARTITION)
+	@FLOW_LEVEL=pse_partition FLOW_BUILD=$(KIT_ECO_PARTITION) FLOW_FROZEN_DB=$(BUILD)/pse_partition/6_final.odb \
+	  $(KIT_ECO_ENV) $(STAMP) $(KIT_ECO_PARTITION)/6_final.stamp $(ENV_KEYS) FLOW_FROZEN_DB FLOW_KIT \
+	  --log $(KIT_ECO_PARTITION)/logs/6_final.log \
+	  --inputs $(BUILD)/pse_partition/6_final.odb $(KIT_INPUTS) $(SDC)/pse_partition.func.sdc \
+	    $(SDC)/pse_partition.shift.sdc $(LIB) flow/lib/repair.tcl flow/kit_eco.tcl flow/kit_extract.tcl flow/pse_partition/kit_eco.tcl \
+	    flow/pse_partition/setup.tcl \
+	  --outputs $(KIT_ECO_PARTITION)/6_final.odb $(KIT_ECO_PARTITION)/6_final.def $(KIT_ECO_PARTITION)/6_final.v \
+	    $(KIT_ECO_PARTITION)/6_final.spef $(KIT_ECO_PARTITION)/6_final.rpt \
+	  -- $(RUN_OPENROAD) flow/pse_partition/kit_eco.tcl
+	@$(STAMP) $(KIT_ECO_PARTITION)/6_final_gds.stamp --env FLOW_HOME --log $(KIT_ECO_PARTITION)/logs/6_final_gds.log \
+	  --inputs $(KIT_ECO_PARTITION)/6_final.def flow/stream_gds.sh $(FAKERAM_LEFS) \
+	  --outputs $(KIT_ECO_PARTITION)/6_final.gds \
+	  -- flow/stream_gds.sh pse_partition $(KIT_ECO_PARTITION) $(FAKERAM_LEFS)
+	@FLOW_LEVEL=pse_partition FLOW_BUILD=$(KIT_ECO_PARTITION) $(KIT_ECO_ENV) $(STAMP) $(KIT_ECO_VIEWS).stamp \
+	  $(ENV_KEYS) FLOW_KIT --log $(KIT_ECO_PARTITION)/logs/views.log \
+	  --inputs $(KIT_ECO_PARTITION)/6_final.odb $(KIT_ECO_PARTITION)/6_final.spef $(KIT_INPUTS) \
+	    $(SDC)/pse_partition.func.sdc $(LIB) flow/kit_views.tcl flow/pse_partition/setup.tcl \
+	  --outputs $(KIT_ECO_VIEW_FILES) \
+	  -- sh -c 'for corner in slow fast typical; do FLOW_VIEW_CORNER=$$corner $(RUN_OPENROAD) flow/kit_views.tcl || exit 1; done'
+
+# The top reads the partition through the views of the partition's ECO (FLOW_BLOCK_VIEWS)
+kit-eco-top: kit-eco-partition $(if $(ECO_FROZEN_DEPS),final-top)
+	@mkdir -p $(KIT_ECO_TOP)
+	@FLOW_LEVEL=pse FLOW_BUILD=$(KIT_ECO_TOP) FLOW_FROZEN_DB=$(BUILD)/pse/6_final.odb FLOW_BLOCK_VIEWS=$(KIT_ECO_VIEWS) \
+	  $(KIT_ECO_ENV) $(STAMP) $(KIT_ECO_TOP)/6_final.stamp $(ENV_KEYS) FLOW_FROZEN_DB FLOW_BLOCK_VIEWS FLOW_KIT \
+	  --log $(KIT_ECO_TOP)/logs/6_final.log \
+	  --inputs $(BUILD)/pse/6_final.odb $(KIT_INPUTS) $(KIT_ECO_VIEW_FILES) $(SDC)/pse.func.sdc $(SDC)/pse.shift.sdc \
+	    $(LIB) flow/lib/repair.tcl flow/kit_eco.tcl flow/kit_extract.tcl flow/pse/kit_eco.tcl flow/pse/setup.tcl \
+	  --outputs $(KIT_ECO_TOP)/6_final.odb $(KIT_ECO_TOP)/6_final.def $(KIT_ECO_TOP)/6_final.v \
+	    $(KIT_ECO_TOP)/6_final.spef $(KIT_ECO_TOP)/6_final.rpt \
+	  -- $(RUN_OPENROAD) flow/pse/kit_eco.tcl
+	@$(STAMP) $(KIT_ECO_TOP)/6_final_gds.stamp --env FLOW_HOME --log $(KIT_ECO_TOP)/logs/6_final_gds.log \
+	  --inputs $(KIT_ECO_TOP)/6_final.def flow/stream_gds.sh $(KIT_ECO_VIEWS)/pse_partition.lef \
+	    $(KIT_ECO_PARTITION)/6_final.gds \
+	  --outputs $(KIT_ECO_TOP)/6_final.gds \
+	  -- flow/stream_gds.sh pse $(KIT_ECO_TOP) $(KIT_ECO_VIEWS)/pse_partition.lef $(KIT_ECO_PARTITION)/6_final.gds
