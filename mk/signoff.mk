@@ -8,13 +8,17 @@ OWN := $(BUILD)/own_checks
 
 .PHONY: signoff signoff-partition signoff-top own-checks check-floorplan-partition check-floorplan-top \
 	scan-shift-partition scan-shift-top four-state clocks-partition clocks-top slvt-partition slvt-top \
-	flat-timing ir-sum
+	flat-timing ir-sum signoff-partition-eco signoff-top-eco
 
 signoff:
 	$(MAKE) --no-print-directory gds-partition views-partition gds-top
 	status=0; \
 	$(MAKE) --no-print-directory signoff-partition || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory kit-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-partition-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
+	$(MAKE) --no-print-directory banned-cells || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
@@ -23,6 +27,13 @@ signoff-partition:
 
 signoff-top:
 	signoff run signoff/pse.toml -j $(SIGNOFF_CORES)
+
+# the kit-update ECO of each level, against the updated kit
+signoff-partition-eco:
+	signoff run signoff/pse_partition_eco.toml -j $(SIGNOFF_CORES)
+
+signoff-top-eco:
+	signoff run signoff/pse_eco.toml -j $(SIGNOFF_CORES)
 
 own-checks: check-floorplan-partition check-floorplan-top scan-shift-partition scan-shift-top four-state \
 	clocks-partition clocks-top slvt-partition slvt-top flat-timing ir-sum
