@@ -4,39 +4,40 @@ Greiz-PSE is the slab Poisson solver engine of a molecular-dynamics accelerator.
 long-range potential on a 32 x 32 x 16 charge grid, periodic in x and y and walled in z (cosine or sine
 walls), in eight hardened partitions (`pse_partition`) under one top (`pse`) on ASAP7 at 1.067 GHz
 (0.937 ns). A solve streams in 16,384 charges, runs the x, y and z transforms, multiplies every k-point by
-its Green's factor, transforms back and streams out 16,384 potentials in 35,431 cycles.
+its Green's factor, transforms back and streams out 16,384 potentials in 35,136 cycles.
 
 ![Routed top: eight partitions (violet) in two rows, the spine's logic (blue) and flops (orange)](doc/images/pse_top_routed.png)
 
 The routed top above (729.2 x 373.4 um core, commit fd6e787) is drawn by `scripts/layout_picture.py`
 from `build/pse/6_final.odb`. The partitions' pins face the spine, which holds all of the top's logic.
 
-**Status: not signed off.** The fourth pass (runs/2026-12-24-fourth-pass.rst) rebuilt the top from
-its frozen RTL (the assertion guards of ea95281) with the flow of commit fd6e787: M8 and M9 straps
-of each rail every 8 um, and the post-route repair stage that the partition already ran. The top's
-whole `signoff run` on that database is OPEN, with every failure on the pending list and 22 checks passed: setup -191.6 ps at SS (197 endpoints, mostly
-the scan ports' mission-mode paths and the register port's read multiplexer), hold met in mission
-mode and -13.3 ps in shift mode on 2 endpoints, port skew 120.1 ps, 190 slew pins, IR 2.99% and
-2.94%; DRC (563 windows), LVS, routing, gate-level runs and mutants pass. The partition's whole run on
-its database of commit 423c076, repeated at the same commit, is OPEN with 22 checks passed: setup -233.7 ps at SS, hold met, port skew 73.5 ps
-on 2 of 201 port registers, 265 slew pins, 6 router markers and the rtl check's name pairing. The
-RTL is frozen at commit dd28a60. Two later changes guard the assertions against a netlist
-simulation's random start and change no synthesized netlist of the partition: the exchange port's
-(b1ffde2) and the top's, which now wait for eight reset cycles in a row (ee48819 and ea95281,
-gate-level run from seed3).
+**Status: not signed off.** Neither level has a SIGNOFF PASS, and release 1.0 has not been made.
+The fifth pass (runs/2026-12-25-fifth-pass.rst) took the fourth pass's misses to their causes. The
+partition's read path is split across its logic channels (commit 95e0648, reviewed in the design
+review), its pins and port registers stand over and above the columns, and its outline is fixed at
+the RTL-freeze size; it was rebuilt from synthesis at commit a106cb3 and later and had reached
+detailed routing when this README was written, so its last whole sign-off run is still the one of
+commit 423c076 (setup -233.7 ps at SS, hold +13.3 ps, port skew 73.5 ps, 265 slew pins, 6 router
+markers). The top's RTL (register-port read pipeline, potential port with registered pot_ready and
+twelve credits), its mission SDC (setup cut on the scan ports, with a proof) and its floorplan
+(south pins at the channels' feet) changed too, but the top was not rebuilt: its figures below come
+from the routed database of commit fd6e787, which predates them. The kit-update ECO ran at both
+levels on that frozen pair (the partition of 423c076, the top of fd6e787): no banned cell is left in
+the partition, 99.95% of its frozen instances stayed, and its setup moved from -233.7 to -235.6 ps.
 
 ## Targets and measured results
 
 | target | limit | measured | status | run, commit |
 |---|---|---|---|---|
-| solve cycles, load to unload | at most 40,000 | 35,431 (CONFLICT_DEPTH 8), 34,971 (16) | met | testbench `workload`, `signoff --only bench`, 5be61a0 (16: a9b4551) |
-| bit-exact potentials against the model | every word | 8 of 8 runs pass | met | `signoff --only lock,design,bench`, 5be61a0 |
+| solve cycles, load to unload | at most 40,000 | 35,136 (CONFLICT_DEPTH 8) | met | testbench `workload`, `signoff --only lock,design,bench,coverage`, 95e0648 |
+| bit-exact potentials against the model | every word | 8 of 8 runs pass | met | `signoff --only lock,design,bench`, 95e0648 |
 | model against double precision | 0.1% of the largest potential | 0.059% worst of six cases | met | `pytest model/tests`, 9600def |
 | coverage, lines / branches | 90% / 90% | top 96.9% / 91.4%; partition 99.2% / 96.2% (24 never-addressed twiddle points excluded with their reason) | met | `signoff --only coverage`, partition 8d3938e, top bba0f04 (in CI since 8d3938e) |
-| mutants, all / control | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20; partition 27 of 30 and 15 of 20 | met | `signoff --only coverage,mutants`, bba0f04 |
-| partition cells at first synthesis | about 26,000 | 31,884 at depth 8 (34,821 at 16) | nearest depth chosen | `make synth-partition`, 48c43be |
+| mutants, all / control | 26 of 30, 14 of 20 | top: pass (one control survivor, u_addr_gen.fire); partition 27 of 30 and 15 of 20 | met | `signoff --only mutants`, top 95e0648, partition bba0f04 |
+| partition cells at first synthesis | about 26,000 | 31,422 at depth 8 with the split read path | nearest depth chosen at 48c43be | `make synth-partition`, a106cb3 |
 | top's own cells | about 18,000 | 33,115 with the flow's mapping (buffers, scan and the 512-bit pass-through), 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` size check, RTL of ea95281 (fd6e787 database) |
-| partition utilization at start | 52% | 52.9% of a 171.5 x 141.5 um core | met | `scripts/check_floorplan.py` on the globally placed partition, b3e182d (in CI since) |
+| partition utilization at start | 52% | 53.5% of the fixed 171.8 x 141.8 um core (52.9% at the freeze's RTL) | open (pending row) | `scripts/check_floorplan.py` on the globally placed partition, a106cb3 |
+| outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,765 um2 | met | `signoff run` die_area_um2 (partition ECO run on 423c076; top fd6e787) |
 | placed setup slack at SS, partition | no worse than -47 ps | -0.7 ps (TNS -1.1 ps) | met | `make place-partition`, b3e182d |
 | placed setup slack at SS, top | no worse than -47 ps | -7.0 ps (TNS -17 ps) with the placed partition's views; -48.8 ps with the routed partition's views | met with the placed views (estimate), 1.8 ps short with the routed ones | `make place-top`, 6ff073d and dd28a60; runs/2026-12-24-top-place.rst |
 | scan chains | 4 per partition, 16 at the top, within 10% | partition 757 to 758; top clk chains 2,057 to 2,274 (9.5% of the longest), and one reg_clk chain of all 71 reg_clk flops | met | `scripts/check_floorplan.py`, fd6e787 (2,058 to 2,272 at dd28a60) |
@@ -52,7 +53,10 @@ gate-level run from seed3).
 | top routed, setup / hold | 0 / 0 | -191.6 ps at SS in mission mode (197 endpoints: scan ports in mission mode, the register port's read multiplexer, pot_ready); hold met in mission mode, -13.3 ps in shift mode (2 endpoints) | open | `signoff run signoff/pse.toml --record` on the database of fd6e787; runs/2026-12-24-fourth-pass.rst |
 | top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 120.1 ps (1,317 of 1,577 port registers); 81.1 ps on 3 pins; partition pins 210.7 to 347.9 ps against registers 210.7 to 645.5 ps (own report) | open | same run; `scripts/clock_report.py` |
 | top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 2.99% VDD, 2.94% VSS (15.2% and 7.7% at 3f23654); 3.455% added | open | same run; `scripts/ir_flat_sum.py` |
-| flat timing, all eight partitions | 0 | func setup -251.5 ps at SS (a scan_in port, then the partitions' -232.4 ps), hold -13.0 ps at FF (four pot_data output ports); shift met; the scan_in cut's proof holds | open | `scripts/flat_timing.sh` on the sign-off runs of fd6e787 (top) and 423c076 (partition) |
+| flat timing, all eight partitions | 0 | func setup -232.4 ps at SS (the partitions' read path of 423c076), +76.1 ps at FF; hold -13.0 ps at FF (four pot_data output ports); shift met; both scan_in cuts' proofs hold (0 misses in func) | open | `scripts/flat_timing.sh` with the SDC of 3573547 on the sign-off runs of fd6e787 (top) and 423c076 (partition) |
+| kit-update ECO: banned cells | none in any netlist | partition ECO: 0 (34 INVx1_SL swapped); top ECO: running when written | partition met | `make kit-eco-partition` on the partition of 423c076, flow of 9dd1794 |
+| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.95% (21 moved, 0 removed) | met | `signoff run signoff/pse_partition_eco.toml` on that ECO database |
+| kit-update ECO: partition setup / hold | 0 / 0 | -235.6 ps at SS / +15.0 ps at FF (frozen -233.7 / +13.3); the butterfly multiplier +5.0 ps | open (setup, as frozen) | same run |
 
 ## Layout of the repository
 
@@ -93,7 +97,10 @@ on a fresh machine and calls it. On a clean clone of commit 46f7dd0 with an empt
                             # post-route repair, fill, GDS
     make views-partition    # abstract and timing views of the final partition, one corner a session
     make gds-top            # the top with the partition as a macro, post-route repair, to its GDS
-    make signoff            # all of the above, signoff at both levels, then the project's own checks
+    make kit-update         # the updated kit under build/kit_update (scripts/kit_update.py)
+    make kit-eco            # the kit-update ECO of the partition, then of the top, on their final databases
+    make handoff            # GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDCs of both levels, frozen and ECO
+    make signoff            # all of the above, signoff at both levels and their ECOs, then the project's own checks
 
 Each stage repeats only when the content of its inputs changed. `NUM_THREADS` (default 4) pins the
 thread count. `make place-top VIEW_STAGE=5_place` starts the top from the placed partition's views.
@@ -107,5 +114,7 @@ The project's own checks, run by `make signoff` (targets in `mk/signoff.mk`):
 | `scripts/four_state_sim.sh` | no control output of the top unknown after both resets, in Icarus |
 | `scripts/clock_report.py` | insertion delay and skew per clock, registers and macro pins apart |
 | `scripts/slvt_share.py` | SLVT share of standard cells, at most 25% |
-| `scripts/flat_timing.sh` | the top with all eight partitions flat in `sta`, func and shift, SS and FF, and the proof of the mission SDC's cut through the partitions' scan_in pins |
+| `scripts/flat_timing.sh` | the top with all eight partitions flat in `sta`, func and shift, SS and FF, and the proof of the mission SDC's scan_in cuts (the partitions' pins and the top's ports) |
+| `scripts/banned_cells.py` | no banned cell of the kit update in any netlist of either level, the partitions inside the top included |
+| `scripts/pass_pin_order.py` | writes `doc/pass_through_pins.csv` from the routed top; `check_floorplan.py` holds the layout to it |
 | `scripts/ir_flat_sum.py` | the two levels' IR drops added, at most 2.5% |
