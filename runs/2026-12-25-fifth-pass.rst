@@ -87,12 +87,16 @@ Why the partition did worse than the fourth pass
 ------------------------------------------------
 
 Global placement did not converge. With five fences (three port-register strips and the two read
-strips), the placer ended the whole design's region at iteration 280 with an overflow of 0.5188,
-when the last fence (east_reads) finished at iteration 281::
+strips), the placer diverged once the fences had finished and went back to an earlier snapshot,
+so the whole design's region kept an overflow of 0.190 where the target is 0.1 (the stage report's
+0.5188 is the last line printed before the revert)::
 
       280 |   0.5188 |  2.752483e+05 |   +4.60% |  2.21e-07 |
-    [INFO GPL-1016] Region 'east_reads' placement finished at iteration 281
+    [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
+    [WARNING GPL-0999] Revert to iter:  284 overflow: 0.190 HPWL: 294230660
 
+A trial without the two read strips, keeping the three port-register strips, diverged the same
+way (back to overflow 0.239 at iteration 279).
 The fourth pass's partition, with no fence, ended at 0.0994. Legalization then moved the unspread
 cells, and the stages after it carried the cost: -59.6 ps after placement repair (-3.4 ps in the
 fourth pass), global-route overflow over the middle columns, and the late SRAM clocks above. The
@@ -126,5 +130,30 @@ port skew                           73.5 ps        77.9 ps
 ``signoff run signoff/pse_partition_eco.toml`` on that ECO database: frozen, DRC (0 violations),
 LVS, IR, power, gate-level runs and 17 more checks pass; slack, clocks, electrical and routing fail
 as the frozen partition did. equiv and rtl fail for a reason of this run alone: the checkout's RTL
-and synthesized netlist are this pass's, newer than the frozen database the ECO started from. The
-top's ECO was running when this record was written (see below).
+and synthesized netlist are this pass's, newer than the frozen database the ECO started from.
+
+The top's ECO (``make kit-eco-top`` with ``ECO_FROZEN_DEPS=``, 8 threads) took the fd6e787 top and
+the ECO partition's views. It read the mission SDC of this pass, with the scan ports' setup cut, so
+its setup figure is not the frozen sign-off's -191.6 ps, which still timed them:
+
+=================================== ==============================
+top, SS unless named                ECO of the fd6e787 top
+=================================== ==============================
+banned cells                        39 INVx1_SL before, none after
+setup, func, before / after repair  -184.1 ps / -177.6 ps
+hold, FF                            +7.8 ps
+frozen cells unmoved (fill aside)   99.98% (13 moved, 772 resized)
+router markers                      0
+=================================== ==============================
+
+``scripts/banned_cells.py`` on both ECO netlists: 0 banned cells in 112,045 cells of the partition
+and 267,793 of the top. The top's ECO sign-off run was not made in this pass.
+
+Trials at placement
+-------------------
+
+- The partition without the two read strips (port-register strips kept), 3 threads: placed at
+  -34.4 ps (-59.6 ps with them); its global placement diverged and reverted as well (overflow
+  0.239).
+- ``global_placement -disable_routability_driven`` to rule out the routability mode: the
+  installed OpenROAD refused the flag (STA-0562), so no figure.

@@ -44,7 +44,7 @@ top         routed     fd6e787      -156.0    -5,671     7.1        --         0
 top         eco        fd6e787      -191.6    -6,594     7.2        --         0         1.1%  7,693 um2    2026-12-24-fourth-pass
 top         sign-off   fd6e787      -191.6    -6,199     -13.3      --         0         1.1%  7,693 um2    2026-12-24-fourth-pass
 partition   grt        (dropped)    -697.0    -328,501   -304.8     --         not run   4.2%  5,251 um2    2026-12-25-fifth-pass (M6 pins 0.544 um every 3.6 um; 2,427 gcells over)
-partition   placed     a106cb3 (8)  -59.6     -12,203    -8.8       0.5188     not run   3.0%  4,624 um2    2026-12-25-fifth-pass (split read path)
+partition   placed     a106cb3 (8)  -59.6     -12,203    -8.8       0.190      not run   3.0%  4,624 um2    2026-12-25-fifth-pass (split read path)
 partition   clock tree a106cb3 (8)  -37.1     -2,082     -44.8      --         not run   5.4%  5,047 um2    2026-12-25-fifth-pass
 partition   repair2    a106cb3 (8)  0.1       0          -77.6      --         not run   --    5,589 um2    2026-12-25-fifth-pass (980 hold buffers)
 partition   ECO        423c076 (8)  -235.6    -26,103    15.0       --         6         3.3%  5,045 um2    2026-12-25-fifth-pass (kit update, 99.95% unmoved)

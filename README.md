@@ -23,7 +23,10 @@ twelve credits), its mission SDC (setup cut on the scan ports, with a proof) and
 (south pins at the channels' feet) changed too, but the top was not rebuilt: its figures below come
 from the routed database of commit fd6e787, which predates them. The kit-update ECO ran at both
 levels on that frozen pair (the partition of 423c076, the top of fd6e787): no banned cell is left in
-the partition, 99.95% of its frozen instances stayed, and its setup moved from -233.7 to -235.6 ps.
+either level, 99.95% of the partition's frozen instances and 99.98% of the top's cells stayed, and
+the partition's setup moved from -233.7 to -235.6 ps. The ECO configurations' whole runs are not
+signed off: the partition's fails on setup, clocks, electrical and routing as its frozen database
+does, and the top's was not run.
 
 ## Targets and measured results
 
@@ -54,8 +57,8 @@ the partition, 99.95% of its frozen instances stayed, and its setup moved from -
 | top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 120.1 ps (1,317 of 1,577 port registers); 81.1 ps on 3 pins; partition pins 210.7 to 347.9 ps against registers 210.7 to 645.5 ps (own report) | open | same run; `scripts/clock_report.py` |
 | top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 2.99% VDD, 2.94% VSS (15.2% and 7.7% at 3f23654); 3.455% added | open | same run; `scripts/ir_flat_sum.py` |
 | flat timing, all eight partitions | 0 | func setup -232.4 ps at SS (the partitions' read path of 423c076), +76.1 ps at FF; hold -13.0 ps at FF (four pot_data output ports); shift met; both scan_in cuts' proofs hold (0 misses in func) | open | `scripts/flat_timing.sh` with the SDC of 3573547 on the sign-off runs of fd6e787 (top) and 423c076 (partition) |
-| kit-update ECO: banned cells | none in any netlist | partition ECO: 0 (34 INVx1_SL swapped); top ECO: running when written | partition met | `make kit-eco-partition` on the partition of 423c076, flow of 9dd1794 |
-| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.95% (21 moved, 0 removed) | met | `signoff run signoff/pse_partition_eco.toml` on that ECO database |
+| kit-update ECO: banned cells | none in any netlist | 0 in the partition ECO (34 INVx1_SL swapped) and in the top ECO (39 swapped), partitions counted inside the top | met | `make kit-eco-partition kit-eco-top` on the 423c076 / fd6e787 pair, flow of 9dd1794; `scripts/banned_cells.py` |
+| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.95% (21 moved, 0 removed); top 99.98% of cells, fill aside (13 moved) | met (top: the stage's own count; its sign-off run not made) | `signoff run signoff/pse_partition_eco.toml` on the partition ECO; the top ECO's stage report |
 | kit-update ECO: partition setup / hold | 0 / 0 | -235.6 ps at SS / +15.0 ps at FF (frozen -233.7 / +13.3); the butterfly multiplier +5.0 ps | open (setup, as frozen) | same run |
 
 ## Layout of the repository
