@@ -661,6 +661,18 @@ path and the Green store's logic. The north band ties them to the pins.
   pitch, of which about 1,270 remain beside the M6 power straps. M5 is vertical and carries the
   north-south runs.
 
+Every north pin stands over a column, and its port register in the strip between that column's top
+and the edge: control, test and refill pins over the west column, clk between the middle columns,
+the inbound exchange pins over the middle east column and the outbound ones over the east column.
+Stacked SRAMs stand two rows apart, so that no wire to an SRAM's lowest pin runs beside its
+neighbour's obstruction.
+
+The clock tree starts at the clk pin between the middle columns. Its targets at SS are an insertion
+delay of at most 350 ps at the registers (the top's budgets and OCV count from it), a skew of at
+most 40 ps among the port registers (the limit is 46.9 ps) and a clock slew of at most 60 ps at TT.
+The tree of the fifth pass's placement reached the registers at 305 to 425 ps (mean 336 ps) at the
+tree stage, so the maximum does not meet the insertion target yet.
+
 The arrangement may change where placement shows a better one, and the run record says why.
 
 Spine and pins
@@ -676,8 +688,10 @@ since the spine is sized by its wires.
 The west edge carries chg_valid, chg_ready, chg_data and pass_in (770 pins) and the east edge pot_valid,
 pot_ready, pot_data and pass_out (770 pins), all inside the spine band. On M4 with a pin on every
 second 48 nm track, 770 pins take 74 um of the 80 um band. pass_in and pass_out stand in the same order
-on both edges. The register port, the test pins, clk and rst_n are on the south edge. They reach the
-spine over the south row on M7, which the top may route above the partitions.
+on both edges. The register port, the test pins, clk and rst_n are on the south edge, at the feet of
+the channels between the south partitions: the resets and the register port west of the middle
+channel, clk in it and the test pins east of it. Their wires climb the channels to the spine, and
+rows along the south margin at those feet hold their port buffers.
 
 The pass-through's first flop stage sits about 150 um from the west edge and its second about 150 um
 from the east edge. Each outer segment then has 937 - 470 = 467 ps for 150 um of wire beside the 470 ps
