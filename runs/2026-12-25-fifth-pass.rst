@@ -75,6 +75,9 @@ repair 2            0.1        0            -77.6      45,642    980 hold buffer
 route (GR)          -165.3     --           -14.1      45,642    10% reserve (20% and 15% overflowed)
 =================== ========== ============ ========== ========= ===================================
 
+Detailed routing was still running 110 minutes after its global route (the fourth pass's took 33
+minutes), so this pass has no routed partition, no sign-off run of it and no view of it for the top.
+
 The grid's overflow sat over the middle columns in every global route, and the clock tree left the
 SRAMs' clock pins late: at repair 2 bank 5's clock pin was clocked 441 ps after the edge at FF
 against 204 ps at the flop that drives its ce_in, so 980 hold buffers went in and -77.6 ps stayed.
@@ -157,3 +160,18 @@ Trials at placement
   0.239).
 - ``global_placement -disable_routability_driven`` to rule out the routability mode: the
   installed OpenROAD refused the flag (STA-0562), so no figure.
+
+What stays open
+---------------
+
+- The partition's placement: the fences made the placer diverge. The pins over the columns and the
+  port-register strips are worth keeping (the channel check passes); the read registers can go
+  unfenced (placed at -34.4 ps in the trial).
+- The partition's tree: the SRAM clock buffers share a second-level net with leaves in both
+  channels, so the SRAM clock pins come late and hold repair at the SRAM inputs grows (980 buffers).
+- The write data into the banks also crosses the middle columns combinationally (repair 2's worst
+  endpoints were bank 2's wd_in pins), which the read path split did not touch.
+- IR: wider M6 pins cost routing over the middle columns; the top's share needs another way (denser
+  or wider M8 and M9 at the top, or pins shaped for the top's model).
+- The top was not rebuilt, so its RTL, SDC and floorplan of this pass are judged only by the bench,
+  the flat-timing proof and a trial to placement.
