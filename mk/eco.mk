@@ -45,8 +45,8 @@ kit-eco-partition: kit-update $(if $(ECO_FROZEN_DEPS),final-partition)
 	  $(KIT_ECO_ENV) $(STAMP) $(KIT_ECO_PARTITION)/6_final.stamp $(ENV_KEYS) FLOW_FROZEN_DB FLOW_KIT \
 	  --log $(KIT_ECO_PARTITION)/logs/6_final.log \
 	  --inputs $(BUILD)/pse_partition/6_final.odb $(KIT_INPUTS) $(SDC)/pse_partition.func.sdc \
-	    $(SDC)/pse_partition.shift.sdc $(LIB) flow/lib/repair.tcl flow/kit_eco.tcl flow/kit_extract.tcl flow/pse_partition/kit_eco.tcl \
-	    flow/pse_partition/setup.tcl \
+	    $(SDC)/pse_partition.shift.sdc $(LIB) flow/lib/repair.tcl flow/kit_eco.tcl flow/kit_extract.tcl \
+	    flow/pse_partition/kit_eco.tcl flow/pse_partition/setup.tcl \
 	  --outputs $(KIT_ECO_PARTITION)/6_final.odb $(KIT_ECO_PARTITION)/6_final.def $(KIT_ECO_PARTITION)/6_final.v \
 	    $(KIT_ECO_PARTITION)/6_final.spef $(KIT_ECO_PARTITION)/6_final.rpt \
 	  -- $(RUN_OPENROAD) flow/pse_partition/kit_eco.tcl
