@@ -54,7 +54,7 @@ floorplan-$(1): synth-$(1) $(4)
 gpl-$(1): floorplan-$(1)
 	@$$($(1)_env) $(STAMP) $$($(1)_dir)/4_gpl.stamp $(ENV_KEYS) --log $$($(1)_dir)/logs/4_gpl.log \
 	  --inputs $$($(1)_dir)/3_power.odb $$($(1)_sdc) $(LIB) $(5) flow/lib/scan.tcl flow/global_place.tcl \
-	    flow/$(2)/setup.tcl \
+	    flow/$(2)/setup.tcl $(wildcard flow/$(2)/fences.tcl) \
 	  --outputs $$($(1)_dir)/4_gpl.odb $$($(1)_dir)/4_gpl.rpt $$($(1)_dir)/scan_chains.txt \
 	  -- $(RUN_OPENROAD) flow/global_place.tcl
 

@@ -41,6 +41,13 @@ with_synchronizers_released {
 }
 # last overflow of the whole design, not of a fence group
 set overflow [lindex [regexp -all -inline -line {^\s*\d+ \|\s+([0-9.]+) \|[^|]*\|[^|]*\|[^|]*\|\s*$} $placement_log] end]
+# After a divergence the placer goes back to a snapshot, whose overflow is the one that stands
+regexp {GPL-0999\][^\n]*overflow: ([0-9.]+)} $placement_log -> overflow
+
+# A level's fences are set on the spread design, and detailed placement brings their groups in
+if {[file exists flow/$level/fences.tcl]} {
+  source flow/$level/fences.tcl
+}
 
 if {[info exists scan_block_chains]} {
   set lengths [block_chain_lengths $scan_block_chains]

@@ -89,6 +89,19 @@ puts "leaf buffers moved to their sinks: $moved"
 # nearest leaf buffer of its own net's tree (a leaf of a gated tree would clock it only when
 # that gate is open). Hung on that leaf directly, an SRAM 86 um away was clocked 543 ps after
 # the root with 315 ps of slew in the first routed database.
+#
+# Of those nets, each SRAM takes the one whose driver stands nearest its clock pin. Chosen by the
+# nearest leaf instead, bank 5 hung on a second-level net that spans both channels, and its
+# clock pin was clocked 441 ps after the edge at FF against 204 ps at the flop driving its
+# ce_in after global routing (980 hold buffers in repair 2, runs/2026-12-25-fifth-pass.rst).
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 set sram_buffer BUFx4_ASAP7_75t_L
 set index 0
 foreach {clock_pin root_net} $sram_clocks {
@@ -99,7 +112,11 @@ foreach {clock_pin root_net} $sram_clocks {
     if {![string match clkbuf_leaf* [$inst getName]] || [tree_root $inst] ne $root_net} {
       continue
     }
-    lassign [$inst getLocation] bx by
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance < $best_distance} {
       set best $inst
