@@ -102,6 +102,23 @@ proc net_driver {net} {
   }
   return ""
 }
+
+# The Green store's SRAMs hang five buffer stages higher, about 80 ps ahead of the branch at FF. Each
+# of their inputs needs 50 ps of hold in the SRAM's view, and with the clock beside the flops' the
+# tree stage put 3,787 hold buffers in, the worst on green_bank[0]'s wd_in; their inputs had over
+# 300 ps of setup slack at SS to spare. The banks' inputs had 32 to 48 ps, so they stay.
+set sram_lift {fakeram_256x128 5 fakeram_256x64 0}
+proc lift_net {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set sram_buffer BUFx4_ASAP7_75t_L
 set index 0
 foreach {clock_pin root_net} $sram_clocks {
@@ -130,7 +147,10 @@ foreach {clock_pin root_net} $sram_clocks {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set lift [dict get $sram_lift [[[$clock_pin getInst] getMaster] getName]]
+  set branch [lift_net [[$best findITerm A] getNet] $lift]
+  [$buffer findITerm A] connect $branch
+  puts "[[$clock_pin getInst] getName]: clkbuf_sram_$index on [$branch getName]"
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
   # The pins face the channel: east of a mirrored SRAM, west of an unmirrored one
