@@ -107,8 +107,8 @@ route-$(1): repair2-$(1)
 
 eco-$(1): route-$(1)
 	@$$($(1)_env) $(STAMP) $$($(1)_dir)/5_3_eco.stamp $(ENV_KEYS) --log $$($(1)_dir)/logs/5_3_eco.log \
-	  --inputs $$($(1)_dir)/5_2_route.odb $$($(1)_sdc) $$($(1)_sdc_shift) $(LIB) $(5) flow/lib/repair.tcl flow/route_eco.tcl \
-	    flow/$(2)/setup.tcl \
+	  --inputs $$($(1)_dir)/5_2_route.odb $$($(1)_sdc) $$($(1)_sdc_shift) $(LIB) $(5) flow/lib/repair.tcl flow/lib/eco.tcl \
+	    flow/route_eco.tcl flow/$(2)/setup.tcl \
 	  --outputs $$($(1)_dir)/5_3_eco.odb $$($(1)_dir)/5_3_eco.rpt \
 	  -- $(RUN_OPENROAD) flow/route_eco.tcl
 
@@ -154,8 +154,8 @@ VIEW_STAGE ?= 6_final
 views-partition: $(if $(filter 5_place,$(VIEW_STAGE)),place-partition,final-partition)
 	@FLOW_LEVEL=pse_partition FLOW_BUILD=$(BUILD)/pse_partition FLOW_VIEW_STAGE=$(VIEW_STAGE) $(STAMP) \
 	  $(PARTITION_VIEWS).stamp $(ENV_KEYS) FLOW_VIEW_STAGE --log $(BUILD)/pse_partition/logs/views.log \
-	  --inputs $(BUILD)/pse_partition/$(VIEW_STAGE).odb $(SDC)/pse_partition.func.sdc $(LIB) flow/views.tcl \
-	    flow/pse_partition/setup.tcl \
+	  --inputs $(BUILD)/pse_partition/$(VIEW_STAGE).odb $(SDC)/pse_partition.func.sdc $(LIB) flow/lib/views.tcl \
+	    flow/views.tcl flow/pse_partition/setup.tcl \
 	  --outputs $(PARTITION_VIEW_FILES) $(PARTITION_TYPICAL) \
 	  -- sh -c 'for corner in slow fast typical; do FLOW_VIEW_CORNER=$$corner $(RUN_OPENROAD) flow/views.tcl || exit 1; done'
 

@@ -1,6 +1,7 @@
 # Kit update ECO on a level's final database
 
 source flow/lib/repair.tcl
+source flow/lib/eco.tcl
 source $::env(FLOW_KIT)
 
 proc elapsed {step} {
@@ -212,29 +213,9 @@ foreach corner $loaded_corners {
 set timing_before [timing_lines kit_before_repair]
 elapsed timing
 
-# Each net's pins, their cells' footprints and places: a net whose entry differs after repair loses
-# its wires before the global router takes the changes. Vt flavours share a footprint, so a Vt swap
-# leaves a net as it was.
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-        [regsub {_(L|R|SL)$} [[$inst getMaster] getName] ""] [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [list [$bterm getName]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-set before [net_signatures]
+# A net whose pins, cells or places differ after repair loses its wires before the global router
+# takes the changes. Vt flavours share a footprint, so a Vt swap leaves a net as it was.
+set before [net_signatures footprints]
 
 # The global router takes the routed nets' wires as its usage and reroutes only the nets that
 # repair touches
@@ -307,7 +288,7 @@ foreach name $locked {
 check_placement -verbose
 elapsed place
 
-set after [net_signatures]
+set after [net_signatures footprints]
 set changed 0
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} {

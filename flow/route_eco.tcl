@@ -6,6 +6,7 @@
 # router keeps from the old wires.
 source flow/lib/flow.tcl
 source flow/lib/repair.tcl
+source flow/lib/eco.tcl
 
 set from [expr {[info exists ::env(FLOW_FROM)] ? $::env(FLOW_FROM) : "5_2_route"}]
 set to [expr {[info exists ::env(FLOW_TO)] ? $::env(FLOW_TO) : "5_3_eco"}]
@@ -27,27 +28,8 @@ proc read_routed_parasitics {name} {
 read_routed_parasitics ${from}_extracted
 report_stage ${from}_extracted
 
-# Each net's pins, their cells' masters and places: a net whose entry differs after repair loses
-# its wires before the global router takes the changes.
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [list [$bterm getName]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
+# A net whose pins, cells or places differ after repair loses its wires before the global router
+# takes the changes
 set before [net_signatures]
 
 # The global router takes the routed nets' wires as its usage and reroutes only the nets that

@@ -45,8 +45,8 @@ kit-eco-partition: kit-update $(if $(ECO_FROZEN_DEPS),final-partition)
 	  $(KIT_ECO_ENV) $(STAMP) $(KIT_ECO_PARTITION)/6_final.stamp $(ENV_KEYS) FLOW_FROZEN_DB FLOW_KIT \
 	  --log $(KIT_ECO_PARTITION)/logs/6_final.log \
 	  --inputs $(BUILD)/pse_partition/6_final.odb $(KIT_INPUTS) $(SDC)/pse_partition.func.sdc \
-	    $(SDC)/pse_partition.shift.sdc $(LIB) flow/lib/repair.tcl flow/kit_eco.tcl flow/kit_extract.tcl \
-	    flow/pse_partition/kit_eco.tcl flow/pse_partition/setup.tcl \
+	    $(SDC)/pse_partition.shift.sdc $(LIB) flow/lib/repair.tcl flow/lib/eco.tcl flow/kit_eco.tcl \
+	    flow/kit_extract.tcl flow/pse_partition/kit_eco.tcl flow/pse_partition/setup.tcl \
 	  --outputs $(KIT_ECO_PARTITION)/6_final.odb $(KIT_ECO_PARTITION)/6_final.def $(KIT_ECO_PARTITION)/6_final.v \
 	    $(KIT_ECO_PARTITION)/6_final.spef $(KIT_ECO_PARTITION)/6_final.rpt \
 	  -- $(RUN_OPENROAD) flow/pse_partition/kit_eco.tcl
@@ -57,7 +57,8 @@ kit-eco-partition: kit-update $(if $(ECO_FROZEN_DEPS),final-partition)
 	@FLOW_LEVEL=pse_partition FLOW_BUILD=$(KIT_ECO_PARTITION) $(KIT_ECO_ENV) $(STAMP) $(KIT_ECO_VIEWS).stamp \
 	  $(ENV_KEYS) FLOW_KIT --log $(KIT_ECO_PARTITION)/logs/views.log \
 	  --inputs $(KIT_ECO_PARTITION)/6_final.odb $(KIT_ECO_PARTITION)/6_final.spef $(KIT_INPUTS) \
-	    $(SDC)/pse_partition.func.sdc $(LIB) flow/kit_views.tcl flow/pse_partition/setup.tcl \
+	    $(SDC)/pse_partition.func.sdc $(LIB) flow/lib/views.tcl flow/kit_views.tcl \
+	    flow/pse_partition/setup.tcl \
 	  --outputs $(KIT_ECO_VIEW_FILES) \
 	  -- sh -c 'for corner in slow fast typical; do FLOW_VIEW_CORNER=$$corner $(RUN_OPENROAD) flow/kit_views.tcl || exit 1; done'
 
@@ -68,7 +69,8 @@ kit-eco-top: kit-eco-partition $(if $(ECO_FROZEN_DEPS),final-top)
 	  $(KIT_ECO_ENV) $(STAMP) $(KIT_ECO_TOP)/6_final.stamp $(ENV_KEYS) FLOW_FROZEN_DB FLOW_BLOCK_VIEWS FLOW_KIT \
 	  --log $(KIT_ECO_TOP)/logs/6_final.log \
 	  --inputs $(BUILD)/pse/6_final.odb $(KIT_INPUTS) $(KIT_ECO_VIEW_FILES) $(SDC)/pse.func.sdc $(SDC)/pse.shift.sdc \
-	    $(LIB) flow/lib/repair.tcl flow/kit_eco.tcl flow/kit_extract.tcl flow/pse/kit_eco.tcl flow/pse/setup.tcl \
+	    $(LIB) flow/lib/repair.tcl flow/lib/eco.tcl flow/kit_eco.tcl flow/kit_extract.tcl flow/pse/kit_eco.tcl \
+	    flow/pse/setup.tcl \
 	  --outputs $(KIT_ECO_TOP)/6_final.odb $(KIT_ECO_TOP)/6_final.def $(KIT_ECO_TOP)/6_final.v \
 	    $(KIT_ECO_TOP)/6_final.spef $(KIT_ECO_TOP)/6_final.rpt \
 	  -- $(RUN_OPENROAD) flow/pse/kit_eco.tcl

@@ -13,7 +13,8 @@ TOP_ECO := $(BUILD)/pse_eco
 define top_view_rule
 @FLOW_LEVEL=pse FLOW_BUILD=$(1) FLOW_VIEW_DIR=$(1)/views FLOW_BLOCK_VIEWS=$(2) FLOW_KIT=$(if $(3),$(3)/kit.tcl) $(STAMP) $(1)/views.stamp \
   $(ENV_KEYS) FLOW_VIEW_DIR FLOW_BLOCK_VIEWS FLOW_KIT --log $(1)/logs/views.log \
-  --inputs $(1)/6_final.odb $(1)/6_final.spef $(SDC)/pse.func.sdc $(LIB) flow/handoff_views.tcl flow/pse/setup.tcl \
+  --inputs $(1)/6_final.odb $(1)/6_final.spef $(SDC)/pse.func.sdc $(LIB) flow/lib/views.tcl flow/handoff_views.tcl \
+    flow/pse/setup.tcl \
     $(2)/pse_partition.lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/pse_partition_$(corner).lib) \
     $(if $(3),$(3)/kit.tcl $(3)/kit.json) \
   --outputs $(1)/views/pse.lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/views/pse_$(corner).lib) \
