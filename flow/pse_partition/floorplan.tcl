@@ -69,12 +69,21 @@ set columns [list \
 # Stacked SRAMs stand two rows apart. Abutted, the router left 6 M4 spacing markers between an
 # SRAM's obstruction and the rdata[0] wire of the SRAM above it.
 set stack_gap [expr {2 * $row_height}]
+
+# Crossing corridor
+# Over the middle columns only M6 runs east to west, so the traffic between the channels took the
+# strip above them, and global routing overflowed at its corners (92 gcells, clock wires detoured
+# to 146 ps at FF). A 6.48 um corridor above each middle column's first SRAM gives the lower half a
+# crossing on every layer: 16 gcells over, setup -271 ps and hold -108 ps at global route, from
+# -467 ps and -211 ps.
+set corridor [expr {24 * $row_height}]
 set column_tops {}
 foreach {x orientation stack} $columns {
   set y $south
   foreach inst $stack {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $stack_gap}]
+    set gap [expr {[llength $stack] == 3 && $inst eq [lindex $stack 0] ? $corridor : $stack_gap}]
+    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $gap}]
   }
   lappend column_tops [expr {$y - $stack_gap}]
 }
