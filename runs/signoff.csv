@@ -13,6 +13,21 @@ pse,setup_slack_ns,-0.191624
 pse,synth_cells,33115
 pse,timed_endpoints,32196
 pse,wire_length_um,1.32092e+06
+pse_eco,bench_solve_cycles,35136
+pse_eco,cell_area_um2,7739.38
+pse_eco,core_area_um2,272297
+pse_eco,die_area_um2,274764
+pse_eco,excepted_endpoints,340
+pse_eco,exceptions,20
+pse_eco,frozen_unmoved_share,0.999769
+pse_eco,hold_slack_ns,-0.013369
+pse_eco,max_delays_ns,14.937
+pse_eco,period_ns,0.937
+pse_eco,power_mw,29.5777
+pse_eco,setup_slack_ns,-0.177602
+pse_eco,synth_cells,33115
+pse_eco,timed_endpoints,32171
+pse_eco,wire_length_um,1.32098e+06
 pse_partition,bench_solve_cycles,35431
 pse_partition,cell_area_um2,5037.26
 pse_partition,core_area_um2,24349
@@ -27,3 +42,18 @@ pse_partition,setup_slack_ns,-0.233679
 pse_partition,synth_cells,31836
 pse_partition,timed_endpoints,14028
 pse_partition,wire_length_um,382862
+pse_partition_eco,bench_solve_cycles,35136
+pse_partition_eco,cell_area_um2,5044.51
+pse_partition_eco,core_area_um2,24349
+pse_partition_eco,die_area_um2,24688.7
+pse_partition_eco,excepted_endpoints,12
+pse_partition_eco,exceptions,8
+pse_partition_eco,frozen_unmoved_share,0.999476
+pse_partition_eco,hold_slack_ns,0.015001
+pse_partition_eco,max_delays_ns,10.937
+pse_partition_eco,period_ns,0.937
+pse_partition_eco,power_mw,89.4049
+pse_partition_eco,setup_slack_ns,-0.235551
+pse_partition_eco,synth_cells,31412
+pse_partition_eco,timed_endpoints,14028
+pse_partition_eco,wire_length_um,382491

@@ -60,6 +60,14 @@ scheme = "reset"
 from = ["reg_rst_n"]
 reason = "register port reset pin, asserted asynchronously and synchronized in u_reset"
 
+# scan data in mission mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "the scan ports' setup is cut in mission mode, where scan_en is held at 0 and no chain samples SI; scripts/flat_timing.sh proves the cut through the partitions' scan_in pins"
+
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"

@@ -63,6 +63,8 @@ name = "pse_partition"
 lef = "build/pse_partition_eco/views/pse_partition.lef"
 gds = "build/pse_partition_eco/6_final.gds"
 lib = { slow = "build/pse_partition_eco/views/pse_partition_slow.lib", typical = "build/pse_partition_eco/views/pse_partition_typical.lib", fast = "build/pse_partition_eco/views/pse_partition_fast.lib" }
+# its power at the top comes from its own run, which is the ECO configuration's
+report = "build/signoff/pse_partition_eco/report.json"
 
 # register port
 [[allow]]
@@ -80,6 +82,14 @@ reason = "core reset pin, asserted asynchronously and synchronized in u_reset"
 scheme = "reset"
 from = ["reg_rst_n"]
 reason = "register port reset pin, asserted asynchronously and synchronized in u_reset"
+
+# scan data in mission mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "the scan ports' setup is cut in mission mode, where scan_en is held at 0 and no chain samples SI; scripts/flat_timing.sh proves the cut through the partitions' scan_in pins"
 
 # register port handshake
 [[crossing]]
