@@ -268,3 +268,113 @@ Status of the covering tests. On the RTL with the split read path, the conflict 
 passes at depths 8 and 16, the eight runs of the top-level testbench pass with 35,901 cycles a solve
 in run ``workload``, and the model's tests pass. These were built with Verilator outside the sign-off
 command, and ``signoff run`` has not been repeated for this change.
+
+
+Closure findings
+================
+
+The first whole sign-off of both levels (partition of commit 423c076, top of commit fd6e787) left
+eleven classes of miss. Each was traced to a cause in the reports and pictures, and the table gives
+the fix and where it stands. Figures are at SS for setup and FF for hold. Run records are named by
+their file in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 32 30
+
+   * - item
+     - cause
+     - fix
+     - status
+   * - C-1
+     - Partition setup -233.7 ps. The bank-select registers drove the B-operand read multiplexer,
+       whose last gate drove a wire across the middle SRAM columns that placement never saw.
+     - Read words registered in each logic channel, only registered words cross (commit 95e0648,
+       section "Read path split across the logic channels" above).
+     - Placed +0.4 ps and global-routed -268.2 ps on the sixth pass, whose worst paths are the write
+       data into the banks (C-12). Routed figures in 2026-12-25-sixth-pass.
+   * - C-2
+     - 6 M4 router markers between an SRAM's obstruction and the rdata[0] wire of the SRAM stacked
+       on it.
+     - Stacked SRAMs two rows apart.
+     - Routed result in 2026-12-25-sixth-pass.
+   * - C-3
+     - Port-register skew 73.5 ps on the Green store's write registers, spread over both channels,
+       and a 15.7 um plain north strip.
+     - Every pin over a column, port registers fenced in the strip under their pins. The fences are
+       set after an unfenced global placement, since inside it they made the placer diverge
+       (GPL-0998, kept at overflow 0.190). Tree targets stated in the specification.
+     - Channel check passes. Skew at sign-off in 2026-12-25-sixth-pass.
+   * - C-4
+     - Top: 52 south port nets crossed the south partition row before their first buffer.
+     - South pins at the channels' feet, with fenced margin rows for their buffers (39f2196).
+     - Placed trial -1.8 ps (2026-12-25-fifth-pass). The top has not been rebuilt.
+   * - C-5
+     - Top: scan ports timed in mission mode (-191.6 ps into the chain heads, -154.6 ps on
+       scan_out).
+     - Setup cut on the scan ports in func with the flat-timing proof extended to the top's chain
+       heads (3573547), and a crossing entry for scan_in into the partitions in func.
+     - Flat func setup from -251.5 to -232.4 ps on the fd6e787 layout. Shift hold (-13.3 ps) open.
+   * - C-6
+     - Top: register-port read multiplexer (-148.3 ps) and select nets of 59 to 75 loads.
+     - Read multiplexer pipelined with registered per-entry selects.
+     - Bench and mutants pass. The top has not been rebuilt.
+   * - C-7
+     - Top: pot_ready into the potential port (-51.1 ps) and 1,317 port registers in its slots.
+     - pot_ready registered, one output stage, twelve credits in six slots (35,136 cycles a solve).
+     - Bench passes. The top has not been rebuilt.
+   * - C-8
+     - Top tree built from stock settings, registers 210 to 645 ps.
+     - Trunk along the spine with matched arms (trial on the sixth pass's partition views).
+     - Open (2026-12-25-sixth-pass).
+   * - C-9
+     - Top IR drop 2.99%: each partition's current crosses its 0.288 um M6 pins sideways.
+     - Wider partition pins (0.544 um every 3.6 um) overflowed global routing in 2,427 gcells.
+     - Open, one attempt (2026-12-25-fifth-pass).
+   * - C-10
+     - rtl and equiv: register names lost in opt -purge, test inputs not held, partition scan_in
+       pins tied in the RTL but stitched in the layout.
+     - Flops named before opt -purge, test_mode held under [[inserted]]. The top's chains run
+       through top flops into the partitions' scan_in, which the RTL cannot name.
+     - Names fixed. The 32 scan_in pins stay open.
+   * - C-11
+     - The conflict-buffer bypass was never reached by the top testbench.
+     - Shown unreachable at depth 8 (specification, Partition pipeline and conflict buffer) and
+       reached 4,000 times by the bank array's testbench. The model's under-count at depth 8 is
+       listed in the specification.
+     - Closed as argued. The mutant survivor u_addr_gen.fire (C-13) rests on the same kind of
+       unreachable path.
+
+Three further findings came from the sixth pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 32 30
+
+   * - item
+     - cause
+     - fix
+     - status
+   * - C-12
+     - Over the middle columns only M6 crosses between the channels, so the traffic went round their
+       north ends. Global routing overflowed at those corners (92 gcells), clock wires detoured to
+       146 ps at FF, and hold read -210.8 ps at global route.
+     - A 6.48 um corridor above each middle column's lowest SRAM.
+     - 20 gcells over, setup -268.2 ps and hold -63.0 ps at global route. The write data into the
+       banks still crosses combinationally and leads the global-route paths.
+   * - C-13
+     - Mutant survivor u_addr_gen.fire stuck at 1 in the logic of tw_index. The mutant loads
+       tw_index in cycles where the generator does not fire, but the index is read only with a
+       valid issue, and a valid issue follows a fire in the cycle before, except in the second
+       cycle of a split read. No split pair shares a bank (all 1,020 pairs checked), so that cycle
+       never comes.
+     - None possible: the mutant is equivalent. In every solving run the mutant's bank writes equal
+       the design's, although tw_index differs in 38,056 to 306,352 cycles.
+     - Listed. The split read's two-cycle path is unreachable under the bank hash and stays as a
+       safeguard.
+   * - C-14
+     - Each SRAM input needs 50 ps of hold in the SRAM's view, and the SRAM clocks came after the
+       flops that drive them, so the tree stage put 3,787 hold buffers in.
+     - The Green store's SRAM clocks hang five buffer stages higher (over 300 ps of setup slack at
+       their inputs). The banks' inputs had 32 to 48 ps and stay.
+     - Hold at the tree stage met on a trial (+2.5 ps).

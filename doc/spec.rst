@@ -665,7 +665,11 @@ Every north pin stands over a column, and its port register in the strip between
 and the edge: control, test and refill pins over the west column, clk between the middle columns,
 the inbound exchange pins over the middle east column and the outbound ones over the east column.
 Stacked SRAMs stand two rows apart, so that no wire to an SRAM's lowest pin runs beside its
-neighbour's obstruction.
+neighbour's obstruction. In the two middle columns the lowest SRAM is followed by a 6.48 um corridor
+instead, where every routing layer crosses between the channels. Without it the traffic between the
+channels went round the columns' north ends, and global routing overflowed at their corners and
+detoured the clock wires there. The middle columns then end 8.7 um below the core's north edge, which leaves
+room for the inbound exchange registers above them.
 
 The clock tree starts at the clk pin between the middle columns. Its targets at SS are an insertion
 delay of at most 350 ps at the registers (the top's budgets and OCV count from it), a skew of at
