@@ -259,10 +259,12 @@ The cases below were worked through the changed pipeline and found no fault.
        count with its second read. The last exchange word lands at I + 7, inside the count.
      - Equal ``seq_done`` assertions in every solving run
    * - cycle budget
-     - The model gives 34,406 cycles at depth 16 (34,408 at depth 8). The unload at eight beats in
-       eleven cycles adds about 760, the buffer stalls about 660 at depth 8, and phase changes the
-       rest, which gives the measured 35,901 cycles against the limit of 40,000 (10% margin).
-     - Model test ``test_cycle_budget``. FIGURE solve_cycles of run ``workload``.
+     - The model follows the conflict buffer cycle by cycle and gives 35,069 cycles at depth 8, 663
+       of them stalls. Phase changes make up the rest of the measured 35,136 cycles, 12% under the
+       limit of 40,000. (With the earlier four-slot potential port the unload added about 760 cycles
+       and the testbench measured 35,901.)
+     - Model tests ``test_cycle_budget`` and ``test_cycle_budget_matches_the_workload_run``. FIGURE
+       solve_cycles of run ``workload``.
 
 Status of the covering tests. On the RTL with the split read path, the conflict buffer unit testbench
 passes at depths 8 and 16, the eight runs of the top-level testbench pass with 35,901 cycles a solve
@@ -340,8 +342,8 @@ their file in runs/.
    * - C-11
      - The conflict-buffer bypass was never reached by the top testbench.
      - Shown unreachable at depth 8 (specification, Partition pipeline and conflict buffer) and
-       reached 4,000 times by the bank array's testbench. The model's under-count at depth 8 is
-       listed in the specification.
+       reached 4,000 times by the bank array's testbench. The model's estimate now follows the
+       buffer's staged drain: 35,069 cycles at depth 8 against the measured 35,136 (it was 34,408).
      - Closed as argued. The mutant survivor u_addr_gen.fire (C-13) rests on the same kind of
        unreachable path.
 

@@ -415,10 +415,9 @@ from the count at the start of that cycle, and the reads of cycle I and of the i
 each add two entries before the next decision sees them. It therefore stops issuing while the count is
 above CONFLICT_DEPTH - 4 (above 4 at depth 8). New entries are made only in cycles with a read, so the
 argument depends on the distance from the decision to the read alone, which the data stages do not
-change. The buffer stages its two drains one cycle ahead to meet timing, so held entries stay a little
-longer than the model's estimate assumes. At depth 8 the RTL stalls about 660 cycles a solve (252 in x
-forward, 119 in y forward, 192 in z forward, 100 in x inverse), and at depth 16 about 100 (98 in x
-forward, 8 in z forward). Which writes meet a read depends on the write latency, and the write at
+change. The buffer stages its two drains one cycle ahead to meet timing. At depth 8 the issue unit
+stalls 663 cycles a solve (252 in x forward, 119 in y forward, 192 in z forward, 100 in x inverse), and
+at depth 16 106 (98 in x forward, 8 in z forward). Which writes meet a read depends on the write latency, and the write at
 I + 9 meets more of them in x forward than the write at I + 8 did.
 
 No legal solve at depth 8 reaches the bypass. Only compute phases make entries (the load has no
@@ -434,29 +433,37 @@ at each of depths 8, 16 and 32, and not by the top-level testbench.
 Cycle budget
 ============
 
-The table gives the model's estimate of each phase at CONFLICT_DEPTH 16, with cosine walls (sine walls
-give the same total). The conflicts column counts the writes that went to the buffer. The testbench
-measures the real figure, ``FIGURE solve_cycles`` of its workload run, from the first charge beat
-accepted to the last potential beat accepted.
+The table gives the model's estimate of each phase at CONFLICT_DEPTH 8, the hardened depth, with
+cosine walls (sine walls give the same total). The model follows the conflict buffer and the issue
+decision cycle by cycle, with the two drains staged a cycle ahead. The conflicts column counts the
+writes that went to the buffer and the stalls column the cycles in which the issue unit waited for it.
+The testbench measures the real figure, ``FIGURE solve_cycles`` of its workload run, from the first
+charge beat accepted to the last potential beat accepted.
 
-=================== ======== ========== ====================================
-phase               cycles   conflicts  basis
-=================== ======== ========== ====================================
-load                2,056               2,048 beats and the pipeline
-x forward           2,568    1,992      2,560 issues, pipeline end
-y forward           2,568    792        2,560 issues
-split               1,032    590        1,024 issues
-forward exchange    2,055               2,048 words and L = 6
-z forward           4,104    1,088      4,096 issues
-z multiply          5,640    1,224      5,632 issues
-z inverse           4,104    1,088      4,096 issues
-backward exchange   2,055               2,048 words
-re-pack             1,032    96         1,024 issues
-y inverse           2,568    680        2,560 issues
-x inverse           2,568    424        2,560 issues
-unload              2,056               2,048 beats at one a cycle
-**total**           34,406
-=================== ======== ========== ====================================
+=================== ======== ========== ======= ====================================
+phase               cycles   conflicts  stalls  basis
+=================== ======== ========== ======= ====================================
+load                2,056                       2,048 beats and the pipeline
+x forward           2,820    1,126      252     2,560 issues, pipeline end
+y forward           2,687    758        119     2,560 issues
+split               1,032    590                1,024 issues
+forward exchange    2,055                       2,048 words and L = 6
+z forward           4,296    898        192     4,096 issues
+z multiply          5,640    1,224              5,632 issues
+z inverse           4,104    1,088              4,096 issues
+backward exchange   2,055                       2,048 words
+re-pack             1,032    96                 1,024 issues
+y inverse           2,568    680                2,560 issues
+x inverse           2,668    376        100     2,560 issues
+unload              2,056                       2,048 beats at one a cycle
+**total**           35,069              663
+=================== ======== ========== ======= ====================================
+
+The testbench measures 35,136 cycles. The model leaves out the six cycles from each phase's end to the
+next phase's first read (nine compute phases and two exchanges), one more flight cycle in each
+exchange, two fewer in the load and one more in the unload, which make up the 67 between them. At depth
+16 the model gives 34,512 cycles (106 of them stalls). The model test holds the estimate at depth 8 to
+within 100 cycles of the measured figure.
 
 The model counts the unload at one beat a cycle. The credit loop of the RTL takes about eleven cycles
 from a read strobe to the returned credit (two of them the partition's read-data stages, one the
@@ -468,14 +475,13 @@ while pot_ready stays high. With the eight credits of the earlier four-slot port
 Known weaknesses
 ----------------
 
-* The model's estimate under-counts the conflict buffer's stalls at depth 8. It drains any held entry
-  whose bank is free, while the RTL stages two entries a cycle ahead and drains only those. The
-  testbench measures about 660 stall cycles a solve that the estimate does not show.
+* The model's estimate does not count the phase changes through the sequencer and the stream ports'
+  edges, 67 cycles of the measured solve (see Cycle budget).
 * The drain takes the lowest and highest held entries in turn, so an entry in the middle can wait while
   the ends refill, and holding time has no bound. At depth 32 an entry was held 882 cycles in x forward
   and each partition took 11 bypass reads a solve, with correct potentials. The hardened depth 8 and
-  depth 16 never hold an entry long enough to meet a read. The model drains the oldest entry whose bank
-  is free and shows no bypass read at any depth.
+  depth 16 never hold an entry long enough to meet a read. The model drains as the RTL does and shows
+  the same 11 bypass reads at depth 32 and none at depths 8 and 16.
 
 
 Accuracy

@@ -569,9 +569,14 @@ def exact_potential(grid, wall):
 
 # ---------------------------------------------------------------- cycle-level conflict count
 
-def count_cycles(issues_groups, depth=16, decision_delay=2, write_latency=WRITE_LATENCY,
-                 drain_buffer_at_end=True):
-    """Cycle-level estimate of one local phase with the conflict buffer.
+def count_cycles(issues_groups, depth=16, write_latency=WRITE_LATENCY, drain_buffer_at_end=True):
+    """Cycle-level estimate of one local phase with the conflict buffer, following the RTL cycle by cycle.
+
+    Cycle 0 is the first read. The issue unit decides one cycle ahead of the read, from the held count
+    at the start of the deciding cycle, and waits while that count is above depth - 4. Each cycle the
+    buffer stages the entries in its lowest and highest slots for the next cycle (the high one only if
+    its bank differs), leaving out the entries staged or replaced now. A staged entry drains only if no
+    read or write request of its cycle uses its bank.
 
     Stages follow each other without a pipeline drain (see hazard_distance); the phase ends when the
     pipeline and the buffer are empty.
@@ -579,67 +584,95 @@ def count_cycles(issues_groups, depth=16, decision_delay=2, write_latency=WRITE_
     Returns a dict with cycles, conflicts (writes that entered the buffer), bypass reads, split reads,
     full stalls and the largest occupancy.
     """
-    held = {}                 # addr -> bank
-    pending = {}              # cycle -> list of write addresses
-    cycle = 0
-    stats = dict(cycles=0, conflicts=0, bypass=0, split_reads=0, full_stalls=0, max_held=0)
-    threshold = depth - 2 * decision_delay
+    issues = [issue for group in issues_groups for issue in group]
+    held_limit = depth - 4
+    entries = [None] * depth        # (addr, bank) of each buffer slot
+    staged = []                     # slots staged for this cycle's drains
+    pending = {}                    # cycle -> (wr0 addr, wr1 addr)
+    scheduled = None                # next cycle's reads: (addrs, writes, second read of a split)
+    next_issue = 0
     last_write_cycle = -1
+    stats = dict(cycles=0, conflicts=0, bypass=0, split_reads=0, full_stalls=0, max_held=0)
+    cycle = -1
 
-    def step(read_banks, read_addrs):
-        nonlocal cycle
-        busy = set(read_banks)
-        for addr in read_addrs:
-            if addr in held:
-                stats['bypass'] += 1
-        for addr in pending.pop(cycle, []):
-            bank = bank_of(addr)
-            if addr in held or bank in busy:
-                if addr not in held:
-                    stats['conflicts'] += 1
-                held[addr] = bank
+    while True:
+        held = depth - entries.count(None)
+        if scheduled is None and next_issue == len(issues) and cycle > last_write_cycle \
+                and (held == 0 or not drain_buffer_at_end):
+            break
+        current, scheduled = scheduled, None
+
+        # issue decision
+        if current is not None and current[2] is not None:
+            scheduled = current[2]
+        elif next_issue < len(issues):
+            if held > held_limit:
+                stats['full_stalls'] += 1
             else:
-                busy.add(bank)
-        drained = 0
-        for addr in list(held):
-            if drained == 2:
-                break
-            bank = held[addr]
-            if bank not in busy:
-                busy.add(bank)
-                del held[addr]
-                drained += 1
-        if len(held) > depth:
+                (addr_a, addr_b), _, writes = issues[next_issue]
+                next_issue += 1
+                if addr_b is None or addr_b == addr_a:
+                    scheduled = ((addr_a,), writes, None)
+                elif bank_of(addr_a) == bank_of(addr_b):
+                    stats['split_reads'] += 1
+                    scheduled = ((addr_a,), None, ((addr_b,), writes, None))
+                else:
+                    scheduled = ((addr_a, addr_b), writes, None)
+
+        # reads
+        read_banks = set()
+        if current is not None:
+            addrs, writes, _ = current
+            read_banks = {bank_of(addr) for addr in addrs}
+            held_addrs = {entry[0] for entry in entries if entry is not None}
+            stats['bypass'] += sum(addr in held_addrs for addr in addrs)
+            if writes is not None:
+                last_write_cycle = cycle + write_latency
+                pending[last_write_cycle] = writes
+
+        # write requests
+        inserts = []
+        replaced = set()
+        write_banks = set()
+        for port, addr in enumerate(pending.pop(cycle, (None, None))):
+            if addr is None:
+                continue
+            bank = bank_of(addr)
+            write_banks.add(bank)
+            hits = {i for i, entry in enumerate(entries) if entry is not None and entry[0] == addr}
+            if hits:
+                replaced |= hits
+            elif bank in read_banks:
+                inserts.append((port, addr, bank))
+        stats['conflicts'] += len(inserts)
+
+        # staged drains
+        busy = read_banks | write_banks
+        drained = [i for i in staged if entries[i][1] not in busy]
+
+        # staging for the next cycle
+        # An entry staged now stays out of the next pick even when its drain is blocked, so it waits
+        # two more cycles before it can drain.
+        ready = [i for i, entry in enumerate(entries)
+                 if entry is not None and i not in staged and i not in replaced]
+        staged = []
+        if ready:
+            low, high = ready[0], ready[-1]
+            staged.append(low)
+            if entries[high][1] != entries[low][1]:
+                staged.append(high)
+
+        # new entries, wr0 from the low end and wr1 from the high end
+        free = [i for i, entry in enumerate(entries) if entry is None]
+        if len(inserts) > len(free):
             raise OverflowError('conflict buffer overflow')
-        stats['max_held'] = max(stats['max_held'], len(held))
+        for port, addr, bank in inserts:
+            entries[free.pop(0) if port == 0 else free.pop()] = (addr, bank)
+        for i in drained:
+            entries[i] = None
+        stats['max_held'] = max(stats['max_held'], depth - entries.count(None))
         cycle += 1
 
-    for issues in issues_groups:
-        for reads, op, writes in issues:
-            addr_a, addr_b = reads
-            while len(held) > threshold:
-                stats['full_stalls'] += 1
-                step((), ())
-            read_list = [addr_a] if addr_b is None or addr_b == addr_a else [addr_a, addr_b]
-            banks = [bank_of(a) for a in read_list]
-            if len(banks) == 2 and banks[0] == banks[1]:
-                stats['split_reads'] += 1
-                step((banks[0],), (read_list[0],))
-                issue_cycle = cycle
-                step((banks[1],), (read_list[1],))
-            else:
-                issue_cycle = cycle
-                step(tuple(banks), tuple(read_list))
-            done = issue_cycle + write_latency
-            for addr in writes:
-                if addr is not None:
-                    pending.setdefault(done, []).append(addr)
-            last_write_cycle = max(last_write_cycle, done)
-    while cycle <= last_write_cycle:
-        step((), ())
-    if drain_buffer_at_end:
-        while held:
-            step((), ())
     stats['cycles'] = cycle
     return stats
 

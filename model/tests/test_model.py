@@ -14,6 +14,13 @@ import pse_model as model  # noqa: E402
 # largest error of a potential against the double-precision solve, as a share of the largest potential
 ERROR_BOUND = 1.0e-3
 
+# FIGURE solve_cycles of the top-level testbench's workload run at CONFLICT_DEPTH 8
+MEASURED_SOLVE_CYCLES = 35136
+
+# The budget does not count the phase changes through the sequencer and the stream ports' edges,
+# 67 cycles of the measured solve, so the estimate is held to 100 cycles of it.
+SOLVE_CYCLES_TOLERANCE = 100
+
 
 def relative_error(result, reference):
     return float(np.abs(np.asarray(result, dtype=float) - reference).max() / np.abs(reference).max())
@@ -103,6 +110,11 @@ def test_stage_boundaries_need_no_drain():
 def test_cycle_budget(depth):
     total = sum(row[1]["cycles"] for row in model.cycle_budget(depth))
     assert total < 40000
+
+
+def test_cycle_budget_matches_the_workload_run():
+    total = sum(row[1]["cycles"] for row in model.cycle_budget(8))
+    assert abs(total - MEASURED_SOLVE_CYCLES) <= SOLVE_CYCLES_TOLERANCE
 
 
 def test_cases_on_disk_match_the_model():
