@@ -569,7 +569,9 @@ shift  scan_en = 1, test_mode = 1    clk and reg_clk 10 ns (100 MHz)
 ====== ============================= =====================================
 
 test_mode forces all clock gates open. The partition has four scan chains and the top sixteen, each
-inside one clock domain, stitched after placement.
+inside one clock domain. The top's RTL strings each of its 15 chains of clk through two or three of
+the partitions' chains, and the top's own flops are stitched after placement from the last
+partition's scan_out, so the RTL and the layout agree at every partition pin.
 
 Resets
 ------

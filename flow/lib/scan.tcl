@@ -138,24 +138,59 @@ proc stitch_scan_chains {chain_count stripe} {
   return $report
 }
 
-# Chains of a level that holds hardened blocks. Each chain of a block is a segment from its
-# scan_in pin to its scan_out pin, and joins a chain of the block's clock as a whole.
-proc block_segments {lengths} {
-  set segments {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    dict for {index length} $lengths {
-      set scan_input [$inst findITerm "scan_in\[$index\]"]
-      if {$scan_input eq "NULL"} {
+# Chains of a level that holds hardened blocks. The RTL strings each chain of the blocks' clock
+# from its scan_in port through the blocks' chains (segments, each from a block's scan_in pin to its
+# scan_out pin), and the level's own flops follow the last segment.
+
+# The block's scan_in pin that a net reaches, through buffers
+proc block_scan_input {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      lassign [$scan_input getAvgXY] found x y
-      lappend segments [list segment $inst $index $length $x $y]
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] && [string match {scan_in*} [[$iterm getMTerm] getName]]} {
+        return $iterm
+      }
+      if {[string match BUF* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            set next [$output getNet]
+          }
+        }
+      }
     }
+    set net $next
   }
-  return $segments
+  return NULL
+}
+
+# Segments of each chain in the RTL's order, and the scan_out pin of the last one
+proc rtl_block_chains {lengths} {
+  set block [ord::get_db_block]
+  set chains {}
+  for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+    set segments {}
+    set tail NULL
+    set net [$port getNet]
+    while {[set scan_input [block_scan_input $net]] ne "NULL"} {
+      set inst [$scan_input getInst]
+      if {![regexp {\[(\d+)\]} [[$scan_input getMTerm] getName] -> index]} {
+        error "scan: unexpected block pin [[$scan_input getMTerm] getName]"
+      }
+      if {[llength $segments] > 32} {
+        error "scan: chain $chain loops through its blocks"
+      }
+      lassign [$scan_input getAvgXY] found x y
+      lappend segments [list segment $inst $index [dict get $lengths $index] $x $y]
+      set tail [$inst findITerm "scan_out\[$index\]"]
+      set net [$tail getNet]
+    }
+    dict set chains $chain [list $segments $tail]
+  }
+  return $chains
 }
 
 # Members of a chain: {flop inst x y} or {segment inst index length x y}
@@ -222,7 +257,13 @@ proc connect_chain {chain members order} {
   set in_term [$block findBTerm "scan_in\[$chain\]"]
   set head [odb::dbNet_create $block "scan_chain_${chain}_in"]
   scan_port_buffer "scan_in_buffer_$chain" [$in_term getNet] $head [member_location [lindex $members 0]]
-  set previous $head
+  return [link_chain $chain $head $members $order]
+}
+
+# Members strung from a net to the chain's scan_out port; returns the chain's length
+proc link_chain {chain previous members order} {
+  set block [ord::get_db_block]
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
   set length 0
   foreach member $members {
     if {[lindex $member 0] eq "flop"} {
@@ -271,6 +312,31 @@ proc connect_chain {chain members order} {
   return $length
 }
 
+# A chain whose RTL already strings it through blocks' segments: the level's flops follow the last
+# segment, starting from the end of their column run that lies nearer that segment's scan_out pin
+proc continue_chain {chain segments tail flops order} {
+  set block [ord::get_db_block]
+  set tail_location [lrange [$tail getAvgXY] 1 2]
+  lassign [member_location [lindex $flops 0]] first_x first_y
+  lassign [member_location [lindex $flops end]] last_x last_y
+  if {[location_distance $tail_location $last_x $last_y] < [location_distance $tail_location $first_x $first_y]} {
+    set flops [lreverse $flops]
+  }
+
+  set length 0
+  foreach segment $segments {
+    lassign $segment kind inst index segment_length
+    puts $order "$chain [$inst getName]/scan_out\[$index\] $segment_length"
+    incr length $segment_length
+  }
+  set previous [$tail getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "[[$tail getInst] getName]_scan_out_[lindex $segments end 2]"]
+    $tail connect $previous
+  }
+  return [expr {$length + [link_chain $chain $previous $flops $order]}]
+}
+
 proc stitch_chains_with_blocks {chain_count stripe block_lengths block_clock} {
   global build
   set block [ord::get_db_block]
@@ -290,13 +356,32 @@ proc stitch_chains_with_blocks {chain_count stripe block_lengths block_clock} {
       }
     }
   }
-  set segments [block_segments $block_lengths]
+  set rtl_chains [rtl_block_chains $block_lengths]
   set counts {}
   dict for {clock members} $domains {
     dict set counts $clock [llength $members]
   }
-  foreach segment $segments {
-    dict incr counts $block_clock [member_weight $segment]
+  set strung 0
+  dict for {number entry} $rtl_chains {
+    foreach segment [lindex $entry 0] {
+      dict incr counts $block_clock [member_weight $segment]
+      incr strung
+    }
+  }
+
+  # Every block's chain must be strung by the RTL
+  set block_pins 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict for {index length} $block_lengths {
+        if {[$inst findITerm "scan_in\[$index\]"] ne "NULL"} {
+          incr block_pins
+        }
+      }
+    }
+  }
+  if {$strung != $block_pins} {
+    error "scan: the RTL strings $strung of the blocks' $block_pins chains"
   }
   set shares [chain_shares $counts $chain_count]
 
@@ -305,26 +390,30 @@ proc stitch_chains_with_blocks {chain_count stripe block_lengths block_clock} {
   set order [open $build/scan_chains.txt w]
   dict for {clock share} $shares {
     set flops [column_order [expr {[dict exists $domains $clock] ? [dict get $domains $clock] : {}}] $stripe]
-    set own_segments [expr {$clock eq $block_clock ? [column_order $segments $stripe] : {}}]
 
-    # Segments go out in equal numbers from the west, and flops then fill each chain towards an
-    # equal length
+    # The RTL's segments open the chains of the blocks' clock, and the level's flops, in column
+    # order, then fill each chain towards an equal length
     set total [dict get $counts $clock]
     set target [expr {double($total) / $share}]
     set groups {}
+    set tails {}
     set quotas {}
-    set next 0
     for {set part 0} {$part < $share} {incr part} {
-      set count [expr {([llength $own_segments] * ($part + 1)) / $share - ([llength $own_segments] * $part) / $share}]
-      set group [lrange $own_segments $next [expr {$next + $count - 1}]]
-      incr next $count
+      set number [expr {$chain + $part}]
+      set group {}
+      set tail NULL
+      if {$clock eq $block_clock && [dict exists $rtl_chains $number]} {
+        lassign [dict get $rtl_chains $number] group tail
+        dict unset rtl_chains $number
+      }
+      lappend tails $tail
       set weight 0
       foreach segment $group {
         incr weight [member_weight $segment]
       }
       lappend groups $group
-      # A chain of segments alone would end on a block's scan_out pin (see connect_chain), so each
-      # chain is given at least a couple of the level's own flops
+      # A chain would otherwise end on a block's scan_out pin, whose path takes most of the pin's
+      # mission budget, so each chain gets at least a couple of the level's own flops
       lappend quotas [expr {max(2.0, $target - $weight)}]
     }
     set quota_sum [tcl::mathop::+ 0.0 {*}$quotas]
@@ -333,11 +422,21 @@ proc stitch_chains_with_blocks {chain_count stripe block_lengths block_clock} {
     for {set part 0} {$part < $share} {incr part} {
       set filled [expr {$filled + [lindex $quotas $part]}]
       set upto [expr {$quota_sum > 0 ? int(round([llength $flops] * $filled / $quota_sum)) : 0}]
-      set members [concat [lindex $groups $part] [lrange $flops $given [expr {$upto - 1}]]]
+      set members [lrange $flops $given [expr {$upto - 1}]]
       set given $upto
-      set length [connect_chain $chain [column_order $members $stripe] $order]
+      set group [lindex $groups $part]
+      if {[llength $group]} {
+        set length [continue_chain $chain $group [lindex $tails $part] $members $order]
+      } else {
+        set length [connect_chain $chain $members $order]
+      }
       lappend report [format "chain %d clock %s length %d" $chain $clock $length]
       incr chain
+    }
+  }
+  dict for {number entry} $rtl_chains {
+    if {[llength [lindex $entry 0]]} {
+      error "scan: chain $number strings blocks but is not a chain of $block_clock"
     }
   }
   close $order

@@ -324,7 +324,9 @@ foreach side [list $west $east] {
 # register arrival. A pin ahead of that gets a buffer in front of it on each pass. None is ahead
 # so far: the pins come 90 to 185 ps after it at SS, the outer columns 95 ps after the inner ones.
 set view [open [lindex $macro_libs 0]]
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> insertion
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> insertion]} {
+  error "clock: [lindex $macro_libs 0] has no max_clock_tree_path, so its partition has no tree yet"
+}
 close $view
 
 # Padding passes

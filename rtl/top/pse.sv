@@ -93,8 +93,23 @@ module pse (
   logic [15:0]      y_value;
   logic [15:0]      z_value;
 
-  // Scan chains are stitched after placement.
+  logic [7:0][3:0]  part_scan_in;
+  logic [7:0][3:0]  part_scan_out;
+
+  // Scan chains
+  // Each chain of clk enters two or three of the partitions' chains first, west to east with the
+  // two partitions of a column together, and the flow then stitches the top's own flops from the
+  // last partition's scan_out to scan_out. Chain 15 (reg_clk) holds only the top's flops.
   assign scan_out = '0;
+
+  assign part_scan_in[0] = {scan_in[1],  part_scan_out[0][1], part_scan_out[0][0], scan_in[0]};
+  assign part_scan_in[4] = {part_scan_out[4][2], scan_in[2], part_scan_out[4][0], part_scan_out[0][3]};
+  assign part_scan_in[1] = {part_scan_out[1][2], scan_in[4],  part_scan_out[1][0], scan_in[3]};
+  assign part_scan_in[5] = {part_scan_out[5][2], scan_in[6],  part_scan_out[5][0], scan_in[5]};
+  assign part_scan_in[2] = {part_scan_out[2][2], scan_in[8],  part_scan_out[2][0], scan_in[7]};
+  assign part_scan_in[6] = {part_scan_out[6][2], scan_in[10], part_scan_out[6][0], scan_in[9]};
+  assign part_scan_in[3] = {part_scan_out[3][2], scan_in[12], part_scan_out[3][0], scan_in[11]};
+  assign part_scan_in[7] = {part_scan_out[7][2], scan_in[14], part_scan_out[7][0], scan_in[13]};
 
   // resets
   pse_reset_distribution u_reset (
@@ -287,8 +302,8 @@ module pse (
     .seq_done       (part_done[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (4'd0),
-    .scan_out       ()
+    .scan_in        (part_scan_in[0]),
+    .scan_out       (part_scan_out[0])
   );
 
   pse_partition u_part1 (
@@ -314,8 +329,8 @@ module pse (
     .seq_done       (part_done[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (4'd0),
-    .scan_out       ()
+    .scan_in        (part_scan_in[1]),
+    .scan_out       (part_scan_out[1])
   );
 
   pse_partition u_part2 (
@@ -341,8 +356,8 @@ module pse (
     .seq_done       (part_done[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (4'd0),
-    .scan_out       ()
+    .scan_in        (part_scan_in[2]),
+    .scan_out       (part_scan_out[2])
   );
 
   pse_partition u_part3 (
@@ -368,8 +383,8 @@ module pse (
     .seq_done       (part_done[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (4'd0),
-    .scan_out       ()
+    .scan_in        (part_scan_in[3]),
+    .scan_out       (part_scan_out[3])
   );
 
   pse_partition u_part4 (
@@ -395,8 +410,8 @@ module pse (
     .seq_done       (part_done[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (4'd0),
-    .scan_out       ()
+    .scan_in        (part_scan_in[4]),
+    .scan_out       (part_scan_out[4])
   );
 
   pse_partition u_part5 (
@@ -422,8 +437,8 @@ module pse (
     .seq_done       (part_done[5]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (4'd0),
-    .scan_out       ()
+    .scan_in        (part_scan_in[5]),
+    .scan_out       (part_scan_out[5])
   );
 
   pse_partition u_part6 (
@@ -449,8 +464,8 @@ module pse (
     .seq_done       (part_done[6]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (4'd0),
-    .scan_out       ()
+    .scan_in        (part_scan_in[6]),
+    .scan_out       (part_scan_out[6])
   );
 
   pse_partition u_part7 (
@@ -476,8 +491,8 @@ module pse (
     .seq_done       (part_done[7]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (4'd0),
-    .scan_out       ()
+    .scan_in        (part_scan_in[7]),
+    .scan_out       (part_scan_out[7])
   );
 
 endmodule
