@@ -1,26 +1,42 @@
 # Full sign-off: make signoff
 # Every level is rebuilt to GDS, signoff runs at the partition and then at the top (whose levels
-# check reads the partition's run), and the project's own checks follow. Each runs even when an
-# earlier one fails, and the target fails if any did.
+# check reads the partition's run), and the project's own checks follow. Runs that don't wait on
+# each other go side by side (SIGNOFF_JOBS at once): the partition's sign-off and its ECO beside
+# the top's build, and the top's sign-off beside the top's ECO. Each runs even when an earlier one
+# fails, since it records its exit status under $(STATUS) rather than stopping make, and the target
+# fails if any status is missing or not zero.
 
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
+SIGNOFF_JOBS ?= 4
 OWN := $(BUILD)/own_checks
+STATUS := $(BUILD)/signoff_status
+SIGNOFF_STEPS := signoff-partition signoff-top signoff-partition-eco signoff-top-eco banned-cells own-checks
 
-.PHONY: signoff signoff-partition signoff-top own-checks check-floorplan-partition check-floorplan-top \
+.PHONY: signoff signoff-steps signoff-partition signoff-top own-checks check-floorplan-partition check-floorplan-top \
 	scan-shift-partition scan-shift-top four-state clocks-partition clocks-top slvt-partition slvt-top \
-	flat-timing ir-sum signoff-partition-eco signoff-top-eco
+	flat-timing ir-sum signoff-partition-eco signoff-top-eco $(addprefix step-,$(SIGNOFF_STEPS))
 
 signoff:
-	$(MAKE) --no-print-directory gds-partition views-partition gds-top
-	status=0; \
-	$(MAKE) --no-print-directory signoff-partition || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory kit-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-partition-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
-	$(MAKE) --no-print-directory banned-cells || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	exit $$status
+	@rm -rf $(STATUS)
+	-$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  if [ "$$(cat $(STATUS)/$$step 2>/dev/null)" = 0 ]; then echo "$$step: passed"; \
+	  else echo "$$step: FAILED or not run"; status=1; fi; done; exit $$status
+
+signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
+
+define signoff_step
+step-$(1): $(2)
+	@mkdir -p $(STATUS)
+	@$(MAKE) --no-print-directory $(if $(filter own-checks,$(1)),-k) $(1); echo $$$$? > $(STATUS)/$(1)
+endef
+
+$(eval $(call signoff_step,signoff-partition,gds-partition))
+$(eval $(call signoff_step,signoff-top,gds-top step-signoff-partition))
+$(eval $(call signoff_step,signoff-partition-eco,kit-eco-partition))
+$(eval $(call signoff_step,signoff-top-eco,kit-eco-top step-signoff-partition-eco))
+$(eval $(call signoff_step,banned-cells,kit-eco-top))
+$(eval $(call signoff_step,own-checks,gds-top step-signoff-top))
 
 signoff-partition:
 	signoff run signoff/pse_partition.toml -j $(SIGNOFF_CORES)

@@ -103,7 +103,8 @@ on a fresh machine and calls it. On a clean clone of commit f9024db with an empt
     make kit-update         # the updated kit under build/kit_update (scripts/kit_update.py)
     make kit-eco            # the kit-update ECO of the partition, then of the top, on their final databases
     make handoff            # GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDCs of both levels, frozen and ECO
-    make signoff            # all of the above, signoff at both levels and their ECOs, then the project's own checks
+    make signoff            # all of the above, signoff at both levels and their ECOs, then the project's own checks,
+                            # side by side where one doesn't wait on another (SIGNOFF_JOBS, SIGNOFF_CORES)
 
 Each stage repeats only when the content of its inputs changed. `NUM_THREADS` (default 4) pins the
 thread count. `make place-top VIEW_STAGE=5_place` starts the top from the placed partition's views.
