@@ -188,41 +188,44 @@ proc clock_leaves {} {
 # Long leaves split
 # A leaf spanning more than 60 um hands its far half to a second buffer on the same parent net.
 # Leaves of 70 to 105 um in the spine's sparse stretches gave 57 ps of clock slew at TT before
-# routing, against a limit of 60.
-set index 0
-dict for {net driver} [clock_leaves] {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
+# routing, against a limit of 60. A leaf can hold a synchronizer flop, whose clock pin is dont_touch
+# until the split is done.
+with_synchronizers_released {
+  set index 0
+  dict for {net driver} [clock_leaves] {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
     }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= 60 * $dbu} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sinks [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set near [lrange $sinks 0 [expr {$half - 1}]]
+    set far [lrange $sinks $half end]
+    set driver_at [lindex [[$driver findITerm Y] getAvgXY] $axis]
+    if {abs([mean [lmap sink $near {lindex $sink $axis}]] - $driver_at) >
+        abs([mean [lmap sink $far {lindex $sink $axis}]] - $driver_at)} {
+      set far $near
+    }
+    set split [clock_buffer clkbuf_split_$index [[$driver getMaster] getName] [[$driver findITerm A] getNet] \
+      [mean [lmap sink $far {lindex $sink 1}]] [mean [lmap sink $far {lindex $sink 2}]]]
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $split
+    }
+    incr index
   }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= 60 * $dbu} {
-    continue
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sinks [lsort -real -index $axis $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  set near [lrange $sinks 0 [expr {$half - 1}]]
-  set far [lrange $sinks $half end]
-  set driver_at [lindex [[$driver findITerm Y] getAvgXY] $axis]
-  if {abs([mean [lmap sink $near {lindex $sink $axis}]] - $driver_at) >
-      abs([mean [lmap sink $far {lindex $sink $axis}]] - $driver_at)} {
-    set far $near
-  }
-  set split [clock_buffer clkbuf_split_$index [[$driver getMaster] getName] [[$driver findITerm A] getNet] \
-    [mean [lmap sink $far {lindex $sink 1}]] [mean [lmap sink $far {lindex $sink 2}]]]
-  foreach sink $far {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $split
-  }
-  incr index
 }
 
 # Early leaves padded
