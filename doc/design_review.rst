@@ -293,20 +293,22 @@ their file in runs/.
        whose last gate drove a wire across the middle SRAM columns that placement never saw.
      - Read words registered in each logic channel, only registered words cross (commit 95e0648,
        section "Read path split across the logic channels" above).
-     - Placed +0.4 ps and global-routed -268.2 ps on the sixth pass, whose worst paths are the write
-       data into the banks (C-12). Routed figures in 2026-12-25-sixth-pass.
+     - The read multiplexer left the worst paths. The sixth pass's sign-off reads -34.0 ps, inside
+       the butterfly's multiplier pipeline (108 endpoints), and stays open
+       (2026-12-25-sixth-pass).
    * - C-2
      - 6 M4 router markers between an SRAM's obstruction and the rdata[0] wire of the SRAM stacked
        on it.
      - Stacked SRAMs two rows apart.
-     - Routed result in 2026-12-25-sixth-pass.
+     - Closed: 0 router markers and the routing check passes (2026-12-25-sixth-pass).
    * - C-3
      - Port-register skew 73.5 ps on the Green store's write registers, spread over both channels,
        and a 15.7 um plain north strip.
      - Every pin over a column, port registers fenced in the strip under their pins. The fences are
        set after an unfenced global placement, since inside it they made the placer diverge
        (GPL-0998, kept at overflow 0.190). Tree targets stated in the specification.
-     - Channel check passes. Skew at sign-off in 2026-12-25-sixth-pass.
+     - Closed: channel check and the clocks check (port skew, clock slew) pass at sign-off
+       (2026-12-25-sixth-pass).
    * - C-4
      - Top: 52 south port nets crossed the south partition row before their first buffer.
      - South pins at the channels' feet, with fenced margin rows for their buffers (39f2196).
@@ -336,9 +338,11 @@ their file in runs/.
    * - C-10
      - rtl and equiv: register names lost in opt -purge, test inputs not held, partition scan_in
        pins tied in the RTL but stitched in the layout.
-     - Flops named before opt -purge, test_mode held under [[inserted]]. The top's chains run
-       through top flops into the partitions' scan_in, which the RTL cannot name.
-     - Names fixed. The 32 scan_in pins stay open.
+     - Flops named before opt -purge, test_mode held under [[inserted]]. The top's RTL strings
+       each chain through two or three partition chains, and the flow stitches the top's flops
+       after the last one (commit 3d7f14d).
+     - Names fixed. Scan shift passes 16 of 16 chains on a placed trial; the top's sign-off on the
+       rebuilt top decides the 32 pins (2026-12-25-sixth-pass).
    * - C-11
      - The conflict-buffer bypass was never reached by the top testbench.
      - Shown unreachable at depth 8 (specification, Partition pipeline and conflict buffer) and
@@ -347,7 +351,7 @@ their file in runs/.
      - Closed as argued. The mutant survivor u_addr_gen.fire (C-13) rests on the same kind of
        unreachable path.
 
-Three further findings came from the sixth pass.
+Further findings came from the sixth pass.
 
 .. list-table::
    :header-rows: 1
@@ -380,3 +384,22 @@ Three further findings came from the sixth pass.
      - The Green store's SRAM clocks hang five buffer stages higher (over 300 ps of setup slack at
        their inputs). The banks' inputs had 32 to 48 ps and stay.
      - Hold at the tree stage met on a trial (+2.5 ps).
+   * - C-15
+     - Partition IR drop 0.845% (VDD) and 0.683% (VSS), at most 0.6%. Seven instances are over,
+       all at one row end beside the east middle column's halo, the worst a tree buffer
+       (clkbuf_2_2_0_clk_regs).
+     - Not fixed: the partition was frozen for the top's rebuild. Straps at the row ends beside
+       the middle columns, or a keep-out for clock buffers there, need a new partition build.
+     - Open (2026-12-25-sixth-pass).
+   * - C-16
+     - The top's tree stage had run only on trial views. It read an unset insertion delay from a
+       view without a tree, and stopped with ODB-0370 when a long leaf to be split held a
+       synchronizer.
+     - A message naming a view without a tree, and the split run with the synchronizers'
+       dont_touch lifted (commit 814f826).
+     - Trial through the tree stage at -8.0 ps and +7.2 ps.
+   * - C-17
+     - The partition's kit-update ECO stopped in detailed routing with DRT-1231 (no access point on
+       a conflict-buffer register's SI pin) on a net that the ECO had not touched.
+     - Every net routed again along its old guides, as at the top.
+     - See 2026-12-25-sixth-pass.

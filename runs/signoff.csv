@@ -28,20 +28,20 @@ pse_eco,setup_slack_ns,-0.177602
 pse_eco,synth_cells,33115
 pse_eco,timed_endpoints,32171
 pse_eco,wire_length_um,1.32098e+06
-pse_partition,bench_solve_cycles,35431
-pse_partition,cell_area_um2,5037.26
+pse_partition,bench_solve_cycles,35136
+pse_partition,cell_area_um2,5344.62
 pse_partition,core_area_um2,24349
 pse_partition,die_area_um2,24688.7
 pse_partition,excepted_endpoints,12
 pse_partition,exceptions,8
-pse_partition,hold_slack_ns,0.013327
+pse_partition,hold_slack_ns,0.014099
 pse_partition,max_delays_ns,10.937
 pse_partition,period_ns,0.937
-pse_partition,power_mw,88.9821
-pse_partition,setup_slack_ns,-0.233679
-pse_partition,synth_cells,31836
-pse_partition,timed_endpoints,14028
-pse_partition,wire_length_um,382862
+pse_partition,power_mw,89.112
+pse_partition,setup_slack_ns,-0.033996
+pse_partition,synth_cells,31412
+pse_partition,timed_endpoints,15840
+pse_partition,wire_length_um,351041
 pse_partition_eco,bench_solve_cycles,35136
 pse_partition_eco,cell_area_um2,5044.51
 pse_partition_eco,core_area_um2,24349

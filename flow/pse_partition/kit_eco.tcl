@@ -4,8 +4,9 @@ source flow/lib/flow.tcl
 # Global routing adjustment of the post-route repair stage
 set route_adjustment 0.20
 
-# Untouched nets keep their wires. Routed again from its guides, the wire behind one OA211 of the
-# B-operand read came back 0.8 fF heavier and its path 34 ps slower.
-set reroute_all 0
+# With the untouched nets' wires kept, the router found no access point on a conflict-buffer
+# register's SI pin (DRT-1231) on the partition of commit 75d8330, so every net is routed again
+# along its old guides, as at the top.
+set reroute_all 1
 
 source flow/kit_eco.tcl
