@@ -141,3 +141,22 @@ views stopped it:
 A trial on views of the partition's tree stage then read -8.0 ps and +7.2 ps after the tree with
 48,824 cells, and -149.2 ps and -29.1 ps at global route. The partition's clock pins came 222 to
 317 ps at SS against a due time of 131.9 ps, as the earlier trial of the tree had found (90 to 185 ps late).
+
+Partition kit-update ECO
+------------------------
+
+``make kit-eco-partition`` on this partition's final database first stopped in detailed routing::
+
+    [ERROR DRT-1231] Pin u_bank_array.u_conflict_buffer.entry_data\[1\]\[117\]$_DFFE_PP_/SI does not have access point
+
+on a net that the ECO had not touched, as at the top in the fifth pass. The partition's ECO now routes
+every net again along its old guides (reroute_all, as at the top), and then passed: 50 INVx1 SLVT
+cells swapped, no banned cell left, 4 frozen cells moved and 42 fill cells removed (99.96% of the
+frozen instances unmoved, 99.99% of the cells without fill), 0 router markers. Setup went from -34.0
+to -36.6 ps at SS and hold from +14.1 to +13.5 ps. Before repair the butterfly's multiplier read
+-49.8 ps under the added capacitance.
+
+``signoff run signoff/pse_partition_eco.toml --record`` at commit d868537: frozen, equivalence, DRC,
+LVS, routing, clocks and electrical pass, and the rows that had held the fifth pass's misses go.
+Setup (-36.6 ps, 149 endpoints, the worst now u_pass_ctrl.transfer_phase into the conflict buffer's
+staged words), IR drop (0.866%) and the RTL check stay open as in the frozen partition.

@@ -48,6 +48,17 @@ partition   placed     a106cb3 (8)  -59.6     -12,203    -8.8       0.190      n
 partition   clock tree a106cb3 (8)  -37.1     -2,082     -44.8      --         not run   5.4%  5,047 um2    2026-12-25-fifth-pass
 partition   repair2    a106cb3 (8)  0.1       0          -77.6      --         not run   --    5,589 um2    2026-12-25-fifth-pass (980 hold buffers)
 partition   ECO        423c076 (8)  -235.6    -26,103    15.0       --         6         3.3%  5,045 um2    2026-12-25-fifth-pass (kit update, 99.95% unmoved)
+partition   gpl        44dd98f (8)  -142.1    -122,689   -13.5      0.0990     not run   0.0%  4,518 um2    2026-12-25-sixth-pass (flow of 75d8330, scan stamp taken over)
+partition   placed     44dd98f (8)  1.0       0          -13.5      --         not run   2.4%  4,526 um2    2026-12-25-sixth-pass
+partition   clock tree 44dd98f (8)  -19.9     -218       2.5        --         not run   4.1%  4,945 um2    2026-12-25-sixth-pass
+partition   grt        44dd98f (8)  -562.7    -78,304    -168.9     --         not run   4.1%  4,945 um2    2026-12-25-sixth-pass (first build: -268.2)
+partition   repair2    44dd98f (8)  0.1       0          15.0       --         not run   5.1%  5,338 um2    2026-12-25-sixth-pass
+partition   routed     44dd98f (8)  -50.4     -1,112     3.8        --         0         5.1%  5,338 um2    2026-12-25-sixth-pass (extracted)
+partition   eco        44dd98f (8)  -34.0     -734       14.1       --         0         5.1%  5,345 um2    2026-12-25-sixth-pass (first build: -28.9)
+partition   sign-off   814f826 (8)  -34.0     -734       14.1       --         0         5.1%  5,345 um2    2026-12-25-sixth-pass
+partition   kit ECO    d868537 (8)  -36.6     -1,398     13.5       --         0         4.4%  5,346 um2    2026-12-25-sixth-pass (99.96% unmoved, sign-off run)
+top         clock tree trial        -8.0      -138       7.2        --         not run   --    --           2026-12-25-sixth-pass (views of the partition's tree stage)
+top         placed     814f826      -6.3      -19        3.4        --         not run   3.5%  6,479 um2    2026-12-25-sixth-pass
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
 
 Hold figures of placed rows are before the clock tree and before hold repair. Sign-off rows give the
