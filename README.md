@@ -12,21 +12,20 @@ The routed top above (729.2 x 373.4 um core, commit fd6e787) is drawn by `script
 from `build/pse/6_final.odb`. The partitions' pins face the spine, which holds all of the top's logic.
 
 **Status: not signed off.** Neither level has a SIGNOFF PASS, and release 1.0 has not been made.
-The fifth pass (runs/2026-12-25-fifth-pass.rst) took the fourth pass's misses to their causes. The
-partition's read path is split across its logic channels (commit 95e0648, reviewed in the design
-review), its pins and port registers stand over and above the columns, and its outline is fixed at
-the RTL-freeze size; it was rebuilt from synthesis at commit a106cb3 and later and had reached
-detailed routing when this README was written, so its last whole sign-off run is still the one of
-commit 423c076 (setup -233.7 ps at SS, hold +13.3 ps, port skew 73.5 ps, 265 slew pins, 6 router
-markers). The top's RTL (register-port read pipeline, potential port with registered pot_ready and
-twelve credits), its mission SDC (setup cut on the scan ports, with a proof) and its floorplan
-(south pins at the channels' feet) changed too, but the top was not rebuilt: its figures below come
-from the routed database of commit fd6e787, which predates them. The kit-update ECO ran at both
-levels on that frozen pair (the partition of 423c076, the top of fd6e787): no banned cell is left in
-either level, 99.95% of the partition's frozen instances and 99.98% of the top's cells stayed, and
-the partition's setup moved from -233.7 to -235.6 ps. The ECO configurations' whole runs are not
-signed off: the partition's fails on setup, clocks, electrical and routing as its frozen database
-does, and the top's was not run.
+The sixth pass (runs/2026-12-25-sixth-pass.rst) rebuilt the partition with its split read path,
+fenced port registers and crossing corridor, and signed it off at commit 814f826: clocks, routing
+(0 router markers), electrical, DRC, LVS, equivalence and every gate-level run pass, and what stays
+open is setup at SS (-34.0 ps on 108 of 7,835 endpoints in the butterfly's multiplier operand tree;
++120.5 ps at TT), IR drop (0.845% against 0.6%, seven instances at one row end) and the RTL check.
+Its kit-update ECO leaves no banned cell and 99.96% of frozen instances unmoved, with setup at
+-36.6 ps. The top was rebuilt on that partition's views with its new clock tree and with scan chains
+that its RTL names (commit 814f826); its figures are given below with the run that made them.
+The rebuilt top placed at -6.3 ps with the routed partition's views, its tree stage read -75.3 ps
+and +7.0 ps of hold, and its second repair stage closed at 0.0 ps and +10.0 ps with 50,942 cells; its
+chains pass the floorplan check and the scan shift simulation (16 of 16 chains, on the repaired
+database). Its detailed routing had not finished when this pass ended, so the top's routed and
+sign-off rows below still come from the database of commit fd6e787, which predates the rebuilt top's
+RTL, SDC, floorplan and tree, and the top's kit-update ECO and its sign-off were not run again.
 
 ## Targets and measured results
 
@@ -39,15 +38,15 @@ does, and the top's was not run.
 | mutants, all / control | 26 of 30, 14 of 20 | top: pass (one control survivor, u_addr_gen.fire); partition 27 of 30 and 15 of 20 | met | `signoff --only mutants`, top 95e0648, partition bba0f04 |
 | partition cells at first synthesis | about 26,000 | 31,422 at depth 8 with the split read path | nearest depth chosen at 48c43be | `make synth-partition`, a106cb3 |
 | top's own cells | about 18,000 | 33,115 with the flow's mapping (buffers, scan and the 512-bit pass-through), 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` size check, RTL of ea95281 (fd6e787 database) |
-| partition utilization at start | 52% | 53.5% of the fixed 171.8 x 141.8 um core (52.9% at the freeze's RTL) | open (pending row) | `scripts/check_floorplan.py` on the globally placed partition, a106cb3 |
+| partition utilization at start | 52% | 53.2% of the fixed 171.8 x 141.8 um core | met (52 +- 1.5) | `scripts/check_floorplan.py` on the globally placed partition built at 44dd98f |
 | outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,765 um2 | met | `signoff run` die_area_um2 (partition ECO run on 423c076; top fd6e787) |
 | placed setup slack at SS, partition | no worse than -47 ps | -0.7 ps (TNS -1.1 ps) | met | `make place-partition`, b3e182d |
-| placed setup slack at SS, top | no worse than -47 ps | -7.0 ps (TNS -17 ps) with the placed partition's views; -48.8 ps with the routed partition's views | met with the placed views (estimate), 1.8 ps short with the routed ones | `make place-top`, 6ff073d and dd28a60; runs/2026-12-24-top-place.rst |
-| scan chains | 4 per partition, 16 at the top, within 10% | partition 757 to 758; top clk chains 2,057 to 2,274 (9.5% of the longest), and one reg_clk chain of all 71 reg_clk flops | met | `scripts/check_floorplan.py`, fd6e787 (2,058 to 2,272 at dd28a60) |
-| partition routed, setup / hold | 0 / 0 | -233.7 ps at SS (371 endpoints), -26.0 ps at TT / +13.3 ps at FF | open (setup) | `signoff run signoff/pse_partition.toml --record` on the database of 423c076 (repeated at 5404eec, same figures); runs/2026-12-24-third-pass.rst |
-| partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | 73.5 ps (2 of 201 port registers); clock slew met | open (port skew) | same run |
-| partition power, IR drop | IR at most 0.6% (the partition's share) | 89.0 mW, 0.47% | met | same run |
-| partition DRC, LVS, routing | clean | DRC and LVS pass; router leaves 6 M4 spacing markers at SRAM pins; 265 pins over the slew limit | open (routing, slew) | same run |
+| placed setup slack at SS, top | no worse than -47 ps | -6.3 ps (TNS -19 ps) with the routed partition's views | met | `make place-top` at 814f826 (partition built at 44dd98f); runs/2026-12-25-sixth-pass.rst |
+| scan chains | 4 per partition, 16 at the top, within 10% | partition 870 to 871; top clk chains 2,370 to 2,614 (9.3% of the longest), each opening with the partition chains that the RTL names, and one reg_clk chain of all 71 reg_clk flops | met | `scripts/check_floorplan.py` on the globally placed databases, partition 44dd98f, top 814f826 |
+| partition routed, setup / hold | 0 / 0 | -34.0 ps at SS (108 of 7,835 endpoints, the butterfly's multiplier operand tree), +120.5 ps at TT / +14.1 ps at FF | open (setup at SS) | `signoff run signoff/pse_partition.toml --record` at 814f826 on the partition built at 44dd98f (flow of 75d8330); runs/2026-12-25-sixth-pass.rst |
+| partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | both met; registers 248.3 to 407.4 ps at SS (own report) | met | same run; `scripts/clock_report.py` |
+| partition power, IR drop | IR at most 0.6% (the partition's share) | 89.1 mW, 0.845% VDD and 0.683% VSS (seven instances at one row end beside the east middle column) | open (IR) | same run |
+| partition DRC, LVS, routing | clean | DRC, LVS and routing pass (0 router markers); slew and capacitance pass | met | same run |
 | partition gate-level runs | every run from every start | both netlists pass every run | met | same run |
 | SLVT share | at most 25% | partition 3.7%, top 1.1% (routed) | met | `scripts/slvt_share.py` on the databases of 423c076 (partition) and fd6e787 (top) |
 | scan shift through every chain | every chain | partition 4 of 4, top 16 of 16, both routed | met | `scripts/scan_shift_sim.py` on the databases of 423c076 and fd6e787 |
