@@ -160,3 +160,33 @@ to -36.6 ps at SS and hold from +14.1 to +13.5 ps. Before repair the butterfly's
 LVS, routing, clocks and electrical pass, and the rows that had held the fifth pass's misses go.
 Setup (-36.6 ps, 149 endpoints, the worst now u_pass_ctrl.transfer_phase into the conflict buffer's
 staged words), IR drop (0.866%) and the RTL check stay open as in the frozen partition.
+
+Top rebuild
+-----------
+
+``make gds-top NUM_THREADS=10`` at commit 814f826 on this pass's partition views (the routed final
+database's, one corner a session):
+
+=================== ========== ============ ========== ========= ===================================
+stage               WNS (ps)   TNS (ps)     hold (ps)  cells     note
+=================== ========== ============ ========== ========= ===================================
+global placement    -655.5     -161,188     +3.3       39,964    overflow 0.0871
+placed              -6.3       -19          +3.4       41,542
+clock tree          -75.3      -7,284       +7.0       48,449
+global route        -313.5     -66,240      -43.9      48,449
+repair              -7.7       -9           +10.0      50,152
+global route 2      -415.0     -37,623      -20.5      50,152
+repair 2            0.0        0            +10.0      50,942
+=================== ========== ============ ========== ========= ===================================
+
+The tree stage put the partitions' clock pins at 224.6 to 319.5 ps at SS against a due time of
+132.1 ps (the spine's mean register arrival, 516.7 ps, less the view's insertion delay), so the
+flops inside the partitions are clocked 92 to 187 ps after the spine's, the outer columns 95 ps
+after the inner ones. The tree pads early pins only; a faster trunk to the partitions is the open
+part of C-8. The floorplan check passes 8 of 8 on the placed top, and the scan shift simulation
+passes 16 of 16 chains on the repaired database (``scripts/scan_shift_sim.py`` on 5_2_repair2.odb
+with the final partition), each chain opening with the partition chains that the RTL names.
+
+The detailed router was still running after 100 minutes when the pass had to end, so the top has no
+routed database, post-route repair, sign-off, flat timing or kit-update ECO from this pass. The
+fourth pass's top (45 minutes of detailed routing) held 56,013 cells after routing.

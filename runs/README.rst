@@ -59,6 +59,9 @@ partition   sign-off   814f826 (8)  -34.0     -734       14.1       --         0
 partition   kit ECO    d868537 (8)  -36.6     -1,398     13.5       --         0         4.4%  5,346 um2    2026-12-25-sixth-pass (99.96% unmoved, sign-off run)
 top         clock tree trial        -8.0      -138       7.2        --         not run   --    --           2026-12-25-sixth-pass (views of the partition's tree stage)
 top         placed     814f826      -6.3      -19        3.4        --         not run   3.5%  6,479 um2    2026-12-25-sixth-pass
+top         clock tree 814f826      -75.3     -7,284     7.0        --         not run   3.9%  7,320 um2    2026-12-25-sixth-pass
+top         grt        814f826      -313.5    -66,240    -43.9      --         not run   3.9%  7,320 um2    2026-12-25-sixth-pass
+top         repair2    814f826      0.0       0          10.0       --         not run   4.6%  7,631 um2    2026-12-25-sixth-pass (grt2 -415.0)
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
 
 Hold figures of placed rows are before the clock tree and before hold repair. Sign-off rows give the
