@@ -329,8 +329,10 @@ their file in runs/.
      - Bench passes. The top has not been rebuilt.
    * - C-8
      - Top tree built from stock settings, registers 210 to 645 ps.
-     - Trunk along the spine with matched arms (trial on the sixth pass's partition views).
-     - Open (2026-12-25-sixth-pass).
+     - Trunk along the spine with matched arms, clock gates tapped to their registers' due time,
+       long leaves split and early leaves padded (commits 44dd98f and 814f826).
+     - Open. On the rebuilt top the partitions' clock pins come 92 to 187 ps after their due time
+       at SS; port skew and clock slew wait for a routed top (2026-12-25-sixth-pass).
    * - C-9
      - Top IR drop 2.99%: each partition's current crosses its 0.288 um M6 pins sideways.
      - Wider partition pins (0.544 um every 3.6 um) overflowed global routing in 2,427 gcells.

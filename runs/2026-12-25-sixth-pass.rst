@@ -1,4 +1,4 @@
-Sixth pass: the partition rebuilt with its fences after placement and a crossing corridor
+Sixth pass: the partition rebuilt and signed off, the top rebuilt with named scan chains
 ========================================================================================
 
 This pass rebuilt the partition from its floorplan at ``NUM_THREADS=8`` with the RTL of commit
