@@ -1,8 +1,8 @@
-Sixth pass: the partition rebuilt and signed off, the top rebuilt with named scan chains
-========================================================================================
+Sixth pass: the partition rebuilt and run through sign-off, the top rebuilt with named scan chains
+==================================================================================================
 
 This pass rebuilt the partition from its floorplan at ``NUM_THREADS=8`` with the RTL of commit
-95e0648 and the flow of commit 75d8330, routed it and signed it off, then rebuilt the top on its
+95e0648 and the flow of commit 75d8330, routed it and ran its whole sign-off, then rebuilt the top on its
 views with a new clock tree and with scan chains that its RTL names. Figures are at SS for setup and
 FF for hold with 5% derates, from the stage reports under ``build/<level>/`` unless a sign-off run
 is named.

@@ -13,7 +13,7 @@ from `build/pse/6_final.odb`. The partitions' pins face the spine, which holds a
 
 **Status: not signed off.** Neither level has a SIGNOFF PASS, and release 1.0 has not been made.
 The sixth pass (runs/2026-12-25-sixth-pass.rst) rebuilt the partition with its split read path,
-fenced port registers and crossing corridor, and signed it off at commit 814f826: clocks, routing
+fenced port registers and crossing corridor, and ran its whole sign-off at commit 814f826: clocks, routing
 (0 router markers), electrical, DRC, LVS, equivalence and every gate-level run pass, and what stays
 open is setup at SS (-34.0 ps on 108 of 7,835 endpoints in the butterfly's multiplier operand tree;
 +120.5 ps at TT), IR drop (0.845% against 0.6%, seven instances at one row end) and the RTL check.
