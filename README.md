@@ -39,7 +39,7 @@ RTL, SDC, floorplan and tree, and the top's kit-update ECO and its sign-off were
 | partition cells at first synthesis | about 26,000 | 31,422 at depth 8 with the split read path | nearest depth chosen at 48c43be | `make synth-partition`, a106cb3 |
 | top's own cells | about 18,000 | 33,115 with the flow's mapping (buffers, scan and the 512-bit pass-through), 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` size check, RTL of ea95281 (fd6e787 database) |
 | partition utilization at start | 52% | 53.2% of the fixed 171.8 x 141.8 um core | met (52 +- 1.5) | `scripts/check_floorplan.py` on the globally placed partition built at 44dd98f |
-| outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,765 um2 | met | `signoff run` die_area_um2 (partition ECO run on 423c076; top fd6e787) |
+| outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,765 um2 | met | `signoff run` die_area_um2 (partition at 814f826 on its sixth-pass database; top fd6e787) |
 | placed setup slack at SS, partition | no worse than -47 ps | -0.7 ps (TNS -1.1 ps) | met | `make place-partition`, b3e182d |
 | placed setup slack at SS, top | no worse than -47 ps | -6.3 ps (TNS -19 ps) with the routed partition's views | met | `make place-top` at 814f826 (partition built at 44dd98f); runs/2026-12-25-sixth-pass.rst |
 | scan chains | 4 per partition, 16 at the top, within 10% | partition 870 to 871; top clk chains 2,370 to 2,614 (9.3% of the longest), each opening with the partition chains that the RTL names, and one reg_clk chain of all 71 reg_clk flops | met | `scripts/check_floorplan.py` on the globally placed databases, partition 44dd98f, top 814f826 |
@@ -48,17 +48,17 @@ RTL, SDC, floorplan and tree, and the top's kit-update ECO and its sign-off were
 | partition power, IR drop | IR at most 0.6% (the partition's share) | 89.1 mW, 0.845% VDD and 0.683% VSS (seven instances at one row end beside the east middle column) | open (IR) | same run |
 | partition DRC, LVS, routing | clean | DRC, LVS and routing pass (0 router markers); slew and capacitance pass | met | same run |
 | partition gate-level runs | every run from every start | both netlists pass every run | met | same run |
-| SLVT share | at most 25% | partition 3.7%, top 1.1% (routed) | met | `scripts/slvt_share.py` on the databases of 423c076 (partition) and fd6e787 (top) |
-| scan shift through every chain | every chain | partition 4 of 4, top 16 of 16, both routed | met | `scripts/scan_shift_sim.py` on the databases of 423c076 and fd6e787 |
+| SLVT share | at most 25% | partition 5.1%, top 1.1% (routed) | met | `scripts/slvt_share.py` on the partition built at 44dd98f and the top of fd6e787 |
+| scan shift through every chain | every chain | partition 4 of 4 (routed); top 16 of 16 on the routed top of fd6e787 and on the rebuilt top's repaired database (5_2_repair2, commit 814f826, with the routed partition) | met | `scripts/scan_shift_sim.py`; runs/2026-12-25-sixth-pass.rst |
 | top DRC, LVS, routing, gate-level runs | clean, every run | DRC (563 windows, 76 minutes), LVS, routing and every gate-level run pass; 190 pins over the slew limit (worst 1.64 ns) | open (slew) | `signoff run signoff/pse.toml --record` on the database of fd6e787; runs/2026-12-24-fourth-pass.rst |
 | four-state outputs after reset | no unknown control output | all known in 441 cycles | met | `scripts/four_state_sim.sh`, 5404eec (RTL of ea95281) |
 | top routed, setup / hold | 0 / 0 | -191.6 ps at SS in mission mode (197 endpoints: scan ports in mission mode, the register port's read multiplexer, pot_ready); hold met in mission mode, -13.3 ps in shift mode (2 endpoints) | open | `signoff run signoff/pse.toml --record` on the database of fd6e787; runs/2026-12-24-fourth-pass.rst |
 | top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 120.1 ps (1,317 of 1,577 port registers); 81.1 ps on 3 pins; partition pins 210.7 to 347.9 ps against registers 210.7 to 645.5 ps (own report) | open | same run; `scripts/clock_report.py` |
 | top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 2.99% VDD, 2.94% VSS (15.2% and 7.7% at 3f23654); 3.455% added | open | same run; `scripts/ir_flat_sum.py` |
 | flat timing, all eight partitions | 0 | func setup -232.4 ps at SS (the partitions' read path of 423c076), +76.1 ps at FF; hold -13.0 ps at FF (four pot_data output ports); shift met; both scan_in cuts' proofs hold (0 misses in func) | open | `scripts/flat_timing.sh` with the SDC of 3573547 on the sign-off runs of fd6e787 (top) and 423c076 (partition) |
-| kit-update ECO: banned cells | none in any netlist | 0 in the partition ECO (34 INVx1_SL swapped) and in the top ECO (39 swapped), partitions counted inside the top | met | `make kit-eco-partition kit-eco-top` on the 423c076 / fd6e787 pair, flow of 9dd1794; `scripts/banned_cells.py` |
-| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.95% (21 moved, 0 removed); top 99.98% of cells, fill aside (13 moved) | met (top: the stage's own count; its sign-off run not made) | `signoff run signoff/pse_partition_eco.toml` on the partition ECO; the top ECO's stage report |
-| kit-update ECO: partition setup / hold | 0 / 0 | -235.6 ps at SS / +15.0 ps at FF (frozen -233.7 / +13.3); the butterfly multiplier +5.0 ps | open (setup, as frozen) | same run |
+| kit-update ECO: banned cells | none in any netlist | 0 in the partition ECO (50 INVx1 SLVT swapped, sixth pass) and in the top ECO of fd6e787 (39 swapped), partitions counted inside the top | met | `make kit-eco-partition` on the partition built at 44dd98f (d868537); top: `make kit-eco-top` on fd6e787 with the fifth pass's partition ECO, flow of 9dd1794; `scripts/banned_cells.py` |
+| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.96% (4 moved, 42 fill cells removed); top 99.98% of cells, fill aside (13 moved, fd6e787) | met (top: the stage's own count; its sign-off run not made) | `signoff run signoff/pse_partition_eco.toml --record` at d868537; the top ECO's stage report |
+| kit-update ECO: partition setup / hold | 0 / 0 | -36.6 ps at SS / +13.5 ps at FF (frozen -34.0 / +14.1); the butterfly multiplier -49.8 ps before repair | open (setup) | same run; the ECO stage's report |
 
 ## Layout of the repository
 
