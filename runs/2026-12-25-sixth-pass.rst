@@ -154,7 +154,7 @@ every net again along its old guides (reroute_all, as at the top), and then pass
 cells swapped, no banned cell left, 4 frozen cells moved and 42 fill cells removed (99.96% of the
 frozen instances unmoved, 99.99% of the cells without fill), 0 router markers. Setup went from -34.0
 to -36.6 ps at SS and hold from +14.1 to +13.5 ps. Before repair the butterfly's multiplier read
--49.8 ps under the added capacitance.
+-49.8 ps under the added capacitance and -16.4 ps after the ECO's repair, by the stage's own count.
 
 ``signoff run signoff/pse_partition_eco.toml --record`` at commit d868537: frozen, equivalence, DRC,
 LVS, routing, clocks and electrical pass, and the rows that had held the fifth pass's misses go.

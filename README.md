@@ -58,7 +58,7 @@ RTL, SDC, floorplan and tree, and the top's kit-update ECO and its sign-off were
 | flat timing, all eight partitions | 0 | func setup -232.4 ps at SS (the partitions' read path of 423c076), +76.1 ps at FF; hold -13.0 ps at FF (four pot_data output ports); shift met; both scan_in cuts' proofs hold (0 misses in func) | open | `scripts/flat_timing.sh` with the SDC of 3573547 on the sign-off runs of fd6e787 (top) and 423c076 (partition) |
 | kit-update ECO: banned cells | none in any netlist | 0 in the partition ECO (50 INVx1 SLVT swapped, sixth pass) and in the top ECO of fd6e787 (39 swapped), partitions counted inside the top | met | `make kit-eco-partition` on the partition built at 44dd98f (d868537); top: `make kit-eco-top` on fd6e787 with the fifth pass's partition ECO, flow of 9dd1794; `scripts/banned_cells.py` |
 | kit-update ECO: frozen instances unmoved | at least 90% | partition 99.96% (4 moved, 42 fill cells removed); top 99.98% of cells, fill aside (13 moved, fd6e787) | met (top: the stage's own count; its sign-off run not made) | `signoff run signoff/pse_partition_eco.toml --record` at d868537; the top ECO's stage report |
-| kit-update ECO: partition setup / hold | 0 / 0 | -36.6 ps at SS / +13.5 ps at FF (frozen -34.0 / +14.1); the butterfly multiplier -49.8 ps before repair | open (setup) | same run; the ECO stage's report |
+| kit-update ECO: partition setup / hold | 0 / 0 | -36.6 ps at SS / +13.5 ps at FF (frozen -34.0 / +14.1); the butterfly multiplier -49.8 ps before repair and -16.4 ps after it (ECO stage, on its own parasitics) | open (setup) | same run; the ECO stage's report |
 
 ## Layout of the repository
 
