@@ -368,8 +368,9 @@ Further findings came from the sixth pass.
        north ends. Global routing overflowed at those corners (92 gcells), clock wires detoured to
        146 ps at FF, and hold read -210.8 ps at global route.
      - A 6.48 um corridor above each middle column's lowest SRAM.
-     - 20 gcells over, setup -268.2 ps and hold -63.0 ps at global route. The write data into the
-       banks still crosses combinationally and leads the global-route paths.
+     - 20 gcells over, setup -268.2 ps and hold -63.0 ps at global route on the first build of the
+       sixth pass, and -562.7 ps and -168.9 ps on the second build of the same commits, which
+       routed with 0 markers. The write data into the banks still crosses combinationally.
    * - C-13
      - Mutant survivor u_addr_gen.fire stuck at 1 in the logic of tw_index. The mutant loads
        tw_index in cycles where the generator does not fire, but the index is read only with a
