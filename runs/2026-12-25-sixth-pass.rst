@@ -187,6 +187,6 @@ part of C-8. The floorplan check passes 8 of 8 on the placed top, and the scan s
 passes 16 of 16 chains on the repaired database (``scripts/scan_shift_sim.py`` on 5_2_repair2.odb
 with the final partition), each chain opening with the partition chains that the RTL names.
 
-The detailed router was still running after 100 minutes when the pass had to end, so the top has no
+The detailed router was still running after 145 minutes when the pass had to end, and was stopped, so the top has no
 routed database, post-route repair, sign-off, flat timing or kit-update ECO from this pass. The
 fourth pass's top (45 minutes of detailed routing) held 56,013 cells after routing.

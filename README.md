@@ -28,7 +28,7 @@ sign-off rows below still come from the database of commit fd6e787, which predat
 RTL, SDC, floorplan and tree, and the top's kit-update ECO and its sign-off were not run again.
 Release 1.0 waits for a level that signs off and for one clean `make signoff`, which now runs the
 steps that don't wait on each other side by side; its longest line is the partition's build, the
-top's build (whose detailed routing alone ran over 100 minutes in this pass), the top's ECO and its
+top's build (whose detailed routing alone ran over 145 minutes in this pass without ending), the top's ECO and its
 sign-off.
 
 ## Targets and measured results
