@@ -344,7 +344,11 @@ their file in runs/.
        each chain through two or three partition chains, and the flow stitches the top's flops
        after the last one (commit 3d7f14d).
      - Names fixed. Scan shift passes 16 of 16 chains on a placed trial; the top's sign-off on the
-       rebuilt top decides the 32 pins (2026-12-25-sixth-pass).
+       rebuilt top decides the 32 pins (2026-12-25-sixth-pass). The partition's rtl check still
+       failed on 2,100 clocks and 2,303 next states: the clock-gate model was a falling-edge flop,
+       which the check takes for a plain register, so no gated register matched. Modelled as a
+       latch open while clk is low, as the ICG is, the partition's final database of 44dd98f passes
+       all six items (commit 93e8326, 2026-12-25-seventh-pass).
    * - C-11
      - The conflict-buffer bypass was never reached by the top testbench.
      - Shown unreachable at depth 8 (specification, Partition pipeline and conflict buffer) and
