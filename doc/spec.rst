@@ -366,7 +366,7 @@ I      issue registers from the address generator
 R      SRAM address cycle, bypass hit decided and registered
 D1     SRAM data, 4:1 bank select and register in each logic channel, bypass delayed
 D2     2:1 channel select, bypass select, B-from-A select, operand registers
-A      pre-add, halving, saturation, coefficient select
+A      pre-add, halving, saturation, coefficient select and its Booth digits
 M1-M3  complex multiplier
 N      product rounding and saturation
 W      write request: into a free bank or into the conflict buffer

@@ -42,8 +42,18 @@ set tap_distance 25
 # straps stay narrow: at 0.544 um every 3.6 um global routing overflowed in 2,427 gcells over the
 # middle columns.
 set grid_pin_layers M6
+
+# The SRAMs' pins face the channels, so their clock buffers and port registers stand at the row ends
+# beside the columns' halos, up to 3.8 um of 18 nm rail from the nearest M5 strap. One tree buffer
+# there read 0.845% of drop. An extra M5 pair therefore stands just inside each of the four pin-side
+# row ends (rows start at 19.278 and 105.192 um and end at 67.662 and 153.576 um). Their pitch is
+# wider than the core, so each line gives one pair.
 set grid_straps {
   M5 0.12 0.072 5.4 0.3
+  M5 0.12 0.072 200.0 18.898
+  M5 0.12 0.072 200.0 66.77
+  M5 0.12 0.072 200.0 104.812
+  M5 0.12 0.072 200.0 152.684
   M6 0.288 0.096 5.4 0.513
 }
 set grid_connects {

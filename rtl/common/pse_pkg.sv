@@ -53,6 +53,20 @@ package pse_pkg;
     exchange_addr = addr;
   endfunction
 
+  // Radix-4 Booth digits of a 17-bit signed w, digit i = {negative, two, one} of
+  // {w[2i+1], w[2i], w[2i-1]} at bits 3i+2:3i
+  function automatic logic [26:0] booth_digits(input logic [16:0] w);
+    logic [18:0] padded;
+    logic [2:0] bits;
+    padded = {w[16], w, 1'b0};
+    for (int i = 0; i < 9; i++) begin
+      bits = padded[2 * i +: 3];
+      booth_digits[3 * i] = bits[1] ^ bits[0];
+      booth_digits[3 * i + 1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+      booth_digits[3 * i + 2] = bits[2];
+    end
+  endfunction
+
   function automatic logic [4:0] bitrev5(input logic [4:0] value);
     bitrev5 = {value[0], value[1], value[2], value[3], value[4]};
   endfunction

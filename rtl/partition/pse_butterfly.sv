@@ -1,8 +1,9 @@
 // Radix-2 butterfly with a complex coefficient, the arithmetic unit of a partition.
 // Stage A forms A + cB and A - cB from the optional conjugate of B, rounds them by sh1 half to even,
-// and picks w from the twiddle table or the Green factor. Both sums are saturated at the start of M1.
-// The multiplier takes s1 by w through M1 to M3, then stage N rounds the product by 14 bits (11 for a
-// Green factor) and saturates it, while s0 and the tag wait in a delay line beside the multiplier.
+// and picks w from the twiddle table or the Green factor, which it registers as Booth digits. Both
+// sums are saturated at the start of M1. The multiplier takes s1 by w through M1 to M3, then stage N
+// rounds the product by 14 bits (11 for a Green factor) and saturates it, while s0 and the tag wait in
+// a delay line beside the multiplier.
 module pse_butterfly #(
   parameter int TAG_W = 32
 ) (
@@ -129,8 +130,8 @@ module pse_butterfly #(
   logic [32:0]      s0_imag_a;
   logic [32:0]      s1_real_a;
   logic [32:0]      s1_imag_a;
-  logic [16:0]      w_real_a;
-  logic [16:0]      w_imag_a;
+  logic [26:0]      w_real_digits_a;
+  logic [26:0]      w_imag_digits_a;
   logic             green_a;
   logic [TAG_W-1:0] tag_a;
 
@@ -222,8 +223,8 @@ module pse_butterfly #(
     s0_imag_a <= pick_sum(use_b, swap, imag_negate, imag_alone, imag_plus_direct, imag_minus_direct, imag_plus_swapped, imag_minus_swapped);
     s1_real_a <= pick_sum(use_b, swap, ~real_negate, real_alone, real_plus_direct, real_minus_direct, real_plus_swapped, real_minus_swapped);
     s1_imag_a <= pick_sum(use_b, swap, ~imag_negate, imag_alone, imag_plus_direct, imag_minus_direct, imag_plus_swapped, imag_minus_swapped);
-    w_real_a <= w_real;
-    w_imag_a <= w_imag;
+    w_real_digits_a <= pse_pkg::booth_digits(w_real);
+    w_imag_digits_a <= pse_pkg::booth_digits(w_imag);
     green_a <= in_w_green;
     tag_a <= in_tag;
   end
@@ -234,13 +235,13 @@ module pse_butterfly #(
   assign s1_imag = saturate(s1_imag_a);
 
   pse_cmul multiplier (
-    .clk    (clk),
-    .x_real (s1_real),
-    .x_imag (s1_imag),
-    .w_real (w_real_a),
-    .w_imag (w_imag_a),
-    .p_real (product_real),
-    .p_imag (product_imag)
+    .clk           (clk),
+    .x_real        (s1_real),
+    .x_imag        (s1_imag),
+    .w_real_digits (w_real_digits_a),
+    .w_imag_digits (w_imag_digits_a),
+    .p_real        (product_real),
+    .p_imag        (product_imag)
   );
 
   always_ff @(posedge clk) begin

@@ -1,14 +1,15 @@
 // Complex multiplier of a 32-bit signed x by a 17-bit signed w with exact 50-bit products, three stages.
 // Each output is the sum of two real products, which we write as eighteen radix-4 Booth rows of w plus
-// one constant row. M1 forms the rows and reduces them to six with carry-save adders, M2 reduces the six
-// to two and adds their low bits, and M3 adds the high bits with the carry. The subtracted product of the
-// real part negates its Booth digits.
+// one constant row. w arrives as its nine Booth digits (pse_pkg::booth_digits), registered ahead of M1,
+// so that no raw w bit fans out across the rows. M1 forms the rows and reduces them to six with
+// carry-save adders, M2 reduces the six to two and adds their low bits, and M3 adds the high bits with
+// the carry. The subtracted product of the real part negates its Booth digits.
 module pse_cmul (
   input  logic        clk,
   input  logic [31:0] x_real,
   input  logic [31:0] x_imag,
-  input  logic [16:0] w_real,
-  input  logic [16:0] w_imag,
+  input  logic [26:0] w_real_digits,
+  input  logic [26:0] w_imag_digits,
   output logic [49:0] p_real,
   output logic [49:0] p_imag
 );
@@ -25,27 +26,18 @@ module pse_cmul (
 
   typedef logic [ROWS-1:0][49:0] row_set_t;
 
-  // digit of {w[2i+1], w[2i], w[2i-1]} as {negative, two, one}
-  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
-    logic one;
-    logic two;
-    one = bits[1] ^ bits[0];
-    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-    return {bits[2], two, one};
-  endfunction
-
   // Rows of x0 * w0 + x1 * w1, or x0 * w0 - x1 * w1 with negate_second. The +1 that completes a
   // negative row is placed in the free bit 2i of row i+1, and in the constant row for the last digit.
   function automatic row_set_t booth_rows(
     input logic [31:0] x0,
-    input logic [16:0] w0,
+    input logic [26:0] w0_digits,
     input logic [31:0] x1,
-    input logic [16:0] w1,
+    input logic [26:0] w1_digits,
     input logic        negate_second
   );
     row_set_t rows;
     logic [31:0] x;
-    logic [18:0] w_padded;
+    logic [26:0] digits;
     logic [2:0] digit;
     logic negative;
     logic previous_negative;
@@ -56,10 +48,10 @@ module pse_cmul (
 
     for (int product = 0; product < 2; product++) begin
       x = (product == 0) ? x0 : x1;
-      w_padded = (product == 0) ? {w0[16], w0, 1'b0} : {w1[16], w1, 1'b0};
+      digits = (product == 0) ? w0_digits : w1_digits;
       previous_negative = 1'b0;
       for (int i = 0; i < 9; i++) begin
-        digit = booth_digit(w_padded[2 * i +: 3]);
+        digit = digits[3 * i +: 3];
         negative = digit[2] ^ (negate_second & (product == 1));
         magnitude = digit[0] ? {x[31], x} : (digit[1] ? {x, 1'b0} : 33'd0);
         pattern = magnitude ^ {33{negative}};
@@ -113,14 +105,14 @@ module pse_cmul (
 
   // M1: Booth rows, 19 to 13 to 9 to 6
   always_comb begin
-    real_rows = booth_rows(x_real, w_real, x_imag, w_imag, 1'b1);
+    real_rows = booth_rows(x_real, w_real_digits, x_imag, w_imag_digits, 1'b1);
     real_rows = carry_save(real_rows, 19);
     real_rows = carry_save(real_rows, 13);
     real_rows = carry_save(real_rows, 9);
   end
 
   always_comb begin
-    imag_rows = booth_rows(x_real, w_imag, x_imag, w_real, 1'b0);
+    imag_rows = booth_rows(x_real, w_imag_digits, x_imag, w_real_digits, 1'b0);
     imag_rows = carry_save(imag_rows, 19);
     imag_rows = carry_save(imag_rows, 13);
     imag_rows = carry_save(imag_rows, 9);
