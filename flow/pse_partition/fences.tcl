@@ -83,14 +83,17 @@ foreach {name side strip} [list west_reads west $west_strip east_reads east $eas
 }
 
 # Each group to its strip now, so that the placement stage's repair sees where its cells stand.
-# The legalizer searches only near a cell, so every grouped cell is first clamped into its strip.
+# The legalizer searches only near a cell, so every grouped cell is first clamped into its strip,
+# two rows inside its edges. Clamped onto the edge, off the site grid and in the halo's cut row, one
+# east port register was not placed (DPL-0017).
 foreach group [$block getGroups] {
   set box [lindex [[$group getRegion] getBoundaries] 0]
   foreach inst [$group getInsts] {
     set master [$inst getMaster]
     lassign [$inst getLocation] x y
-    set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
-    set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+    set margin [expr {2 * [$master getHeight]}]
+    set x [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - [$master getWidth] - $margin)}]
+    set y [expr {min(max($y, [$box yMin] + $margin), [$box yMax] - [$master getHeight] - $margin)}]
     $inst setLocation $x $y
   }
 }
