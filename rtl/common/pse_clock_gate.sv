@@ -10,8 +10,10 @@ module pse_clock_gate (
   logic enable_latched;
 
   // Enable held open during reset so that control bits behind the gate see the synchronous reset
-  always_ff @(negedge clk) begin
-    enable_latched <= enable | test_enable | ~rst_n;
+  always_latch begin
+    if (!clk) begin
+      enable_latched = enable | test_enable | ~rst_n;
+    end
   end
 
   assign gated_clk = clk & enable_latched;
