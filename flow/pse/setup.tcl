@@ -97,3 +97,21 @@ set scan_block_clock clk
 
 # Clock tree and repair
 set hold_margin 10
+
+# Hold repair at the top may use the RVT delay cells, which the kit's *xp* pattern bars. With
+# BUFx2 alone the repaired top held 5,807 hold buffers, 1,456 of them within 50 um of the west
+# edge on the pass-through inputs, where detailed routing crowded. With HB4xp67 the same stages
+# needed 4,047, 505 of them there. Synthesis keeps the kit's list.
+if {[namespace exists ::ord]} {
+  set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells {*xp*_ASAP7*}]
+  foreach lef $cell_lefs {
+    set handle [open $lef]
+    foreach {line name} [regexp -all -inline -line {^MACRO (\S+)} [read $handle]] {
+      if {[string match *xp*_ASAP7* $name] && $name ni $hold_cells} {
+        lappend dont_use_cells $name
+      }
+    }
+    close $handle
+  }
+}
