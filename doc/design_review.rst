@@ -295,7 +295,7 @@ their file in runs/.
        section "Read path split across the logic channels" above).
      - The read multiplexer left the worst paths. The sixth pass's sign-off reads -34.0 ps, inside
        the butterfly's multiplier pipeline (108 endpoints), and stays open
-       (2026-12-25-sixth-pass).
+       (2026-12-25-sixth-pass). The seventh pass registers the coefficient as Booth digits (C-18).
    * - C-2
      - 6 M4 router markers between an SRAM's obstruction and the rdata[0] wire of the SRAM stacked
        on it.
@@ -395,9 +395,10 @@ Further findings came from the sixth pass.
      - Partition IR drop 0.845% (VDD) and 0.683% (VSS), at most 0.6%. Seven instances are over,
        all at one row end beside the east middle column's halo, the worst a tree buffer
        (clkbuf_2_2_0_clk_regs).
-     - Not fixed: the partition was frozen for the top's rebuild. Straps at the row ends beside
-       the middle columns, or a keep-out for clock buffers there, need a new partition build.
-     - Open (2026-12-25-sixth-pass).
+     - An extra M5 pair just inside each of the four pin-side row ends, where the SRAM clock
+       buffers and port registers stand (commit 0932124).
+     - Closed: 0.400% on VDD and 0.402% on VSS at the rebuilt partition's sign-off
+       (2026-12-25-seventh-pass).
    * - C-16
      - The top's tree stage had run only on trial views. It read an unset insertion delay from a
        view without a tree, and stopped with ODB-0370 when a long leaf to be split held a
@@ -410,3 +411,34 @@ Further findings came from the sixth pass.
        a conflict-buffer register's SI pin) on a net that the ECO had not touched.
      - Every net routed again along its old guides, as at the top.
      - See 2026-12-25-sixth-pass.
+   * - C-18
+     - Partition setup -34.0 ps from w_real_a[15]: synthesis copied the Booth digit decode into
+       every row bit, which gave each w bit a fanout tree of up to 51 loads.
+     - The butterfly registers w as its nine Booth digits in stage A (commit 0932124), with the
+       same latency and 35,136 cycles in the bench.
+     - The paths from the digit registers read -6.3 ps on the rebuilt partition without post-route
+       repair, and the worst M1 paths now start at the x operand (-60.6 ps). The specification's
+       40 ps of placed margin on the multiplier is not shown yet (2026-12-25-seventh-pass).
+   * - C-19
+     - The top's detailed routing did not converge: 1,477 markers after 12 iterations that grew to
+       over 14 minutes each with 2.7 of 10 threads busy. 1,456 BUFx2 hold buffers stood on the
+       west edge's inputs, whose registers are clocked after the mean arrival, and the eigenvalue
+       tables' logic was packed to 80-94% in 5 um bins.
+     - Hold repair at the top may use the RVT delay cells (commit 34b149c): 4,047 hold cells in
+       place of 5,807, 505 at the west edge.
+     - Open. The port registers' clock (C-8) and the eigenvalue tables' density remain, and the
+       top has not been routed since the fourth pass.
+   * - C-20
+     - The partition's post-route repair stage stopped with RSZ-0074: the incremental global route
+       held a repaired net from one of its 13 pins, and rebuffering reads its tree from there.
+     - Four workarounds on a scratch copy (no buffering, dont_touch, a fresh incremental route of
+       the net, removing its buffer) and a repair without an incremental route (a segmentation
+       fault) did not get through.
+     - Open. The rebuilt partition was signed off from its routed database, setup -155.4 ps.
+   * - C-21
+     - Global placement at 5 threads stopped with DPL-0017: the fence clamp left a port register on
+       its strip's corner, off the site grid in the row that the SRAM halo cuts.
+     - Grouped cells are clamped two rows inside their strip (commit 8379524).
+     - Placement passes. That register stayed near the corner (155.8, 129.6 um), and its clock came
+       57.4 ps after the port registers' mean at SS (at most 46.9), open under
+       pse_partition:clocks.

@@ -54,7 +54,10 @@ densest 5 um bin         508 pins           419 pins
 
 Slack is setup (ps) / hold (ps).
 
-The west edge left the list of crowded bins and the eigenvalue tables' logic stayed on it.
+The west edge left the list of crowded bins and the eigenvalue tables' logic stayed on it. The
+change was taken into the flow (commit 34b149c). A detailed-routing trial on this database (8
+threads) left 44,106 and 20,449 markers after its first two iterations (44,342 and 21,962 before),
+16 minutes each beside the partition's runs, and was stopped, so its convergence is not known.
 
 Partition rebuild
 -----------------
@@ -105,8 +108,10 @@ a scratch copy of the routed database:
 2. The net and its driver held dont_touch, and the command repeated: the same error.
 3. The incremental route ended, the net's wires removed and the route started again: the same
    error.
-4. The driver buffer removed and the command repeated: the repair moved on, and stopped the same way
-   on other nets that the repair stages had made (rebuffer12155, 4 pins; hold12539, 7 pins).
+4. The driver buffer removed and the command repeated: the repair moved on, stopped the same way on
+   rebuffer12155 (4 pins), reached -73.8 ps, and stopped again on hold12539 (7 pins), whose removal
+   stopped the global router (``GRT-0703 No segment was found in the routing that connects to the
+   pin position``).
 
 Repair with no incremental route at all stopped with a segmentation fault in ``repair_timing``.
 So the partition's final database of this pass was made from the routed one, without post-route

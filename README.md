@@ -11,25 +11,30 @@ its Green's factor, transforms back and streams out 16,384 potentials in 35,136 
 The routed top above (729.2 x 373.4 um core, commit fd6e787) is drawn by `scripts/layout_picture.py`
 from `build/pse/6_final.odb`. The partitions' pins face the spine, which holds all of the top's logic.
 
+![Routed partition: SRAM columns (green), logic (blue) and flops (orange), pins on the north edge](doc/images/pse_partition_routed.png)
+
+The partition above is the one rebuilt in the seventh pass (171.8 x 141.8 um core, commit 8379524).
+
 **Status: not signed off.** Neither level has a SIGNOFF PASS, and release 1.0 has not been made.
-The sixth pass (runs/2026-12-25-sixth-pass.rst) rebuilt the partition with its split read path,
-fenced port registers and crossing corridor, and ran its whole sign-off at commit 814f826: clocks, routing
-(0 router markers), electrical, DRC, LVS, equivalence and every gate-level run pass, and what stays
-open is setup at SS (-34.0 ps on 108 of 7,835 endpoints in the butterfly's multiplier operand tree;
-+120.5 ps at TT), IR drop (0.845% against 0.6%, seven instances at one row end) and the RTL check.
-Its kit-update ECO leaves no banned cell and 99.96% of frozen instances unmoved, with setup at
--36.6 ps. The top was rebuilt on that partition's views with its new clock tree and with scan chains
-that its RTL names (commit 814f826); its figures are given below with the run that made them.
-The rebuilt top placed at -6.3 ps with the routed partition's views, its tree stage read -75.3 ps
-and +7.0 ps of hold, and its second repair stage closed at 0.0 ps and +10.0 ps with 50,942 cells; its
-chains pass the floorplan check and the scan shift simulation (16 of 16 chains, on the repaired
-database). Its detailed routing had not finished when this pass ended, so the top's routed and
-sign-off rows below still come from the database of commit fd6e787, which predates the rebuilt top's
-RTL, SDC, floorplan and tree, and the top's kit-update ECO and its sign-off were not run again.
-Release 1.0 waits for a level that signs off and for one clean `make signoff`, which now runs the
-steps that don't wait on each other side by side; its longest line is the partition's build, the
-top's build (whose detailed routing alone ran over 145 minutes in this pass without ending), the top's ECO and its
-sign-off.
+
+The seventh pass (runs/2026-12-25-seventh-pass.rst) rebuilt the partition with its coefficient
+registered as Booth digits, extra M5 supply pairs at the pin-side row ends and a corrected fence
+clamp, and ran its whole sign-off (commit 9217899). IR drop now passes (0.400% against 0.6%), and
+the RTL check passes with the clock gate modelled as a latch (commit 93e8326). The post-route repair
+stage stopped on this build with a tool error (RSZ-0074, four workarounds tried), so the signed-off
+database is the routed one without it: setup -155.4 ps at SS on the write data into the banks, hold
+-14.3 ps at FF, one port register 57.4 ps off the mean and four clock pins at 68.2 ps stay open.
+Bench, coverage, mutants, gate-level runs, equivalence, DRC, LVS and routing pass. The sixth pass's
+partition (commit 814f826, with post-route repair) had read -34.0 ps.
+
+The top was last routed and signed off on the database of commit fd6e787 (fourth pass), and its
+rows below come from there. The rebuilt top of the sixth pass (commit 814f826) reached its second
+repair stage at 0.0 ps, but its detailed routing does not converge: a trial left 1,477 markers after
+12 iterations of growing length and was stopped at 98 minutes. The causes found are the hold buffers
+on the west edge's inputs (1,456 of 5,807) and the eigenvalue tables' logic packed to 80-94%; the
+top's hold repair now uses delay cells (4,047 hold cells on a trial), and the port registers' clock
+and that density are the next work. The top has no sign-off, flat timing, IR sum or kit-update ECO on
+a database newer than fd6e787, and the rebuilt partition's kit-update ECO is listed below.
 
 ## Targets and measured results
 
@@ -40,20 +45,20 @@ sign-off.
 | model against double precision | 0.1% of the largest potential | 0.059% worst of six cases | met | `pytest model/tests`, 9600def |
 | coverage, lines / branches | 90% / 90% | top 96.9% / 91.4%; partition 99.2% / 96.2% (24 never-addressed twiddle points excluded with their reason) | met | `signoff --only coverage`, partition 8d3938e, top bba0f04 (in CI since 8d3938e) |
 | mutants, all / control | 26 of 30, 14 of 20 | top: pass (one control survivor, u_addr_gen.fire); partition 27 of 30 and 15 of 20 | met | `signoff --only mutants`, top 95e0648, partition bba0f04 |
-| partition cells at first synthesis | about 26,000 | 31,422 at depth 8 with the split read path | nearest depth chosen at 48c43be | `make synth-partition`, a106cb3 |
+| partition cells at first synthesis | about 26,000 | 28,708 at depth 8 with the split read path and the Booth-digit registers (31,422 before them) | nearest depth chosen at 48c43be | `make synth-partition`, 0932124 |
 | top's own cells | about 18,000 | 33,115 with the flow's mapping (buffers, scan and the 512-bit pass-through), 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` size check, RTL of ea95281 (fd6e787 database) |
-| partition utilization at start | 52% | 53.2% of the fixed 171.8 x 141.8 um core | met (52 +- 1.5) | `scripts/check_floorplan.py` on the globally placed partition built at 44dd98f |
+| partition utilization at start | 52% | 52.7% of the fixed 171.8 x 141.8 um core (global placement report) | met (52 +- 1.5) | `make gpl-partition` at 8379524 |
 | outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,765 um2 | met | `signoff run` die_area_um2 (partition at 814f826 on its sixth-pass database; top fd6e787) |
-| placed setup slack at SS, partition | no worse than -47 ps | -0.7 ps (TNS -1.1 ps) | met | `make place-partition`, b3e182d |
+| placed setup slack at SS, partition | no worse than -47 ps | +0.1 ps (TNS 0) | met | `make place-partition`, 8379524 |
 | placed setup slack at SS, top | no worse than -47 ps | -6.3 ps (TNS -19 ps) with the routed partition's views | met | `make place-top` at 814f826 (partition built at 44dd98f); runs/2026-12-25-sixth-pass.rst |
-| scan chains | 4 per partition, 16 at the top, within 10% | partition 870 to 871; top clk chains 2,370 to 2,614 (9.3% of the longest), each opening with the partition chains that the RTL names, and one reg_clk chain of all 71 reg_clk flops | met | `scripts/check_floorplan.py` on the globally placed databases, partition 44dd98f, top 814f826 |
-| partition routed, setup / hold | 0 / 0 | -34.0 ps at SS (108 of 7,835 endpoints, the butterfly's multiplier operand tree), +120.5 ps at TT / +14.1 ps at FF | open (setup at SS) | `signoff run signoff/pse_partition.toml --record` at 814f826 on the partition built at 44dd98f (flow of 75d8330); runs/2026-12-25-sixth-pass.rst |
-| partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | both met; registers 248.3 to 407.4 ps at SS (own report) | met | same run; `scripts/clock_report.py` |
-| partition power, IR drop | IR at most 0.6% (the partition's share) | 89.1 mW, 0.845% VDD and 0.683% VSS (seven instances at one row end beside the east middle column) | open (IR) | same run |
-| partition DRC, LVS, routing | clean | DRC, LVS and routing pass (0 router markers); slew and capacitance pass | met | same run |
+| scan chains | 4 per partition, 16 at the top, within 10% | partition 875 each (rebuilt at 8379524); top clk chains 2,370 to 2,614 (9.3% of the longest), each opening with the partition chains that the RTL names, and one reg_clk chain of all 71 reg_clk flops | met | `scripts/check_floorplan.py` on the globally placed databases, partition 44dd98f, top 814f826 |
+| partition routed, setup / hold | 0 / 0 | -155.4 ps at SS (712 of 7,871 endpoints, the write data into the banks) with no post-route repair, which stopped with RSZ-0074 / -14.3 ps at FF (5 endpoints). The sixth pass, with post-route repair, read -34.0 ps and +14.1 ps | open | `signoff run signoff/pse_partition.toml --record` at 9217899 on the partition rebuilt at 8379524 (final database from the routed one); runs/2026-12-25-seventh-pass.rst |
+| partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | port skew 57.4 ps at SS on 1 of 201 port registers (xbar_out_valid); clock slew 68.2 ps on 4 of 3,500 pins; registers 228.1 to 433.6 ps at SS (own report) | open | same run; `scripts/clock_report.py` |
+| partition power, IR drop | IR at most 0.6% (the partition's share) | 88.6 mW, 0.400% VDD and 0.402% VSS (0.845% and 0.683% in the sixth pass) | met | same run |
+| partition DRC, LVS, routing, RTL check | clean | DRC, LVS, routing (0 router markers), slew and capacitance pass; the RTL check passes all six items with the latch model of the clock gate | met | same run |
 | partition gate-level runs | every run from every start | both netlists pass every run | met | same run |
-| SLVT share | at most 25% | partition 5.1%, top 1.1% (routed) | met | `scripts/slvt_share.py` on the partition built at 44dd98f and the top of fd6e787 |
-| scan shift through every chain | every chain | partition 4 of 4 (routed); top 16 of 16 on the routed top of fd6e787 and on the rebuilt top's repaired database (5_2_repair2, commit 814f826, with the routed partition) | met | `scripts/scan_shift_sim.py`; runs/2026-12-25-sixth-pass.rst |
+| SLVT share | at most 25% | partition 7.2% (2,964 of 41,123 cells), top 1.1% (routed) | met | `scripts/slvt_share.py` on the partition rebuilt at 8379524 and the top of fd6e787 |
+| scan shift through every chain | every chain | partition 4 of 4 (routed, rebuilt at 8379524); top 16 of 16 on the routed top of fd6e787 and on the rebuilt top's repaired database (5_2_repair2, commit 814f826, with the routed partition) | met | `scripts/scan_shift_sim.py`; runs/2026-12-25-sixth-pass.rst |
 | top DRC, LVS, routing, gate-level runs | clean, every run | DRC (563 windows, 76 minutes), LVS, routing and every gate-level run pass; 190 pins over the slew limit (worst 1.64 ns) | open (slew) | `signoff run signoff/pse.toml --record` on the database of fd6e787; runs/2026-12-24-fourth-pass.rst |
 | four-state outputs after reset | no unknown control output | all known in 441 cycles | met | `scripts/four_state_sim.sh`, 5404eec (RTL of ea95281) |
 | top routed, setup / hold | 0 / 0 | -191.6 ps at SS in mission mode (197 endpoints: scan ports in mission mode, the register port's read multiplexer, pot_ready); hold met in mission mode, -13.3 ps in shift mode (2 endpoints) | open | `signoff run signoff/pse.toml --record` on the database of fd6e787; runs/2026-12-24-fourth-pass.rst |
@@ -108,6 +113,10 @@ on a fresh machine and calls it. On a clean clone of commit a6954d8 with an empt
     make handoff            # GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDCs of both levels, frozen and ECO
     make signoff            # all of the above, signoff at both levels and their ECOs, then the project's own checks,
                             # side by side where one doesn't wait on another (SIGNOFF_JOBS, SIGNOFF_CORES)
+
+On the partition of the seventh pass the post-route repair stage (`make eco-partition`) stops with
+RSZ-0074, and its final database was made with `make final-partition final_from_partition=route
+final_stage_partition=5_2_route`, which skips that stage.
 
 Each stage repeats only when the content of its inputs changed. `NUM_THREADS` (default 4) pins the
 thread count. `make place-top VIEW_STAGE=5_place` starts the top from the placed partition's views.
