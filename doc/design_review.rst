@@ -442,3 +442,20 @@ Further findings came from the sixth pass.
      - Placement passes. That register stayed near the corner (155.8, 129.6 um), and its clock came
        57.4 ps after the port registers' mean at SS (at most 46.9), open under
        pse_partition:clocks.
+   * - C-22
+     - The top's mutant draw in CI at commit 367e396 left a new survivor in the Booth digit
+       encoding: w_real[13] inverted in the term ~bits[2] & bits[1] & bits[0] of partition 6's
+       w_real_digits_a. Every bench run passed with it. Twiddles with bits 12 and 11 set are read
+       (entries 2, 4, 12 and 22 among the even ones), so the mutated gate of the netlist is likely
+       on a path that only the Green factors take; this is not yet traced.
+     - None yet. The check passes (enough mutants caught), but the survivor needs a bench case
+       that reaches it.
+     - Open.
+   * - C-23
+     - The rebuilt partition's own draw (sign-off run at 9217899) caught 26 of 30 and 16 of 20.
+       Survivors: the conflict buffer's entry address match (wr0_match) and entry_data write
+       address, the rounding bit of real_minus_swapped in the butterfly, in_flight in the pass
+       controller's pipeline enable, entry_bank's reset value, split_column in self_point, and
+       u_addr_gen.fire in write1_from_a and write1_upper (as C-13).
+     - None yet beyond C-13's argument for fire.
+     - Open. Each needs a bench case that reaches it, or a proof that it is equivalent.

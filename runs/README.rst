@@ -62,6 +62,15 @@ top         placed     814f826      -6.3      -19        3.4        --         n
 top         clock tree 814f826      -75.3     -7,284     7.0        --         not run   3.9%  7,320 um2    2026-12-25-sixth-pass
 top         grt        814f826      -313.5    -66,240    -43.9      --         not run   3.9%  7,320 um2    2026-12-25-sixth-pass
 top         repair2    814f826      0.0       0          10.0       --         not run   4.6%  7,631 um2    2026-12-25-sixth-pass (grt2 -415.0)
+top         routed     trial        --        --         --         --         1,477     --    --           2026-12-25-seventh-pass (814f826 repaired database; stopped at 98 min)
+top         repair2    trial        0.1       0          3.7        --         not run   --    --           2026-12-25-seventh-pass (HB delay cells for hold, 49,203 cells)
+partition   gpl        8379524 (8)  -145.7    -121,105   -11.8      0.0998     not run   0.0%  4,337 um2    2026-12-25-seventh-pass (5 threads)
+partition   placed     8379524 (8)  0.1       0          -12.1      --         not run   2.1%  4,344 um2    2026-12-25-seventh-pass
+partition   clock tree 8379524 (8)  -16.7     -451       2.2        --         not run   3.0%  4,724 um2    2026-12-25-seventh-pass
+partition   grt        8379524 (8)  -249.7    -58,009    -109.7     --         not run   3.0%  4,724 um2    2026-12-25-seventh-pass
+partition   repair2    8379524 (8)  -46.4     -469       -12.5      --         not run   7.2%  5,241 um2    2026-12-25-seventh-pass
+partition   routed     8379524 (8)  -155.4    -17,183    -14.3      --         0         7.2%  5,241 um2    2026-12-25-seventh-pass (extracted; eco stopped, RSZ-0074)
+partition   sign-off   9217899 (8)  -155.4    -17,150    -14.3      --         0         7.2%  5,241 um2    2026-12-25-seventh-pass (no post-route repair)
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
 
 Hold figures of placed rows are before the clock tree and before hold repair. Sign-off rows give the

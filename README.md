@@ -44,7 +44,7 @@ a database newer than fd6e787, and the rebuilt partition's kit-update ECO is lis
 | bit-exact potentials against the model | every word | 8 of 8 runs pass | met | `signoff --only lock,design,bench`, 95e0648 |
 | model against double precision | 0.1% of the largest potential | 0.059% worst of six cases | met | `pytest model/tests`, 9600def |
 | coverage, lines / branches | 90% / 90% | top 96.9% / 91.4%; partition 99.2% / 96.2% (24 never-addressed twiddle points excluded with their reason) | met | `signoff --only coverage`, partition 8d3938e, top bba0f04 (in CI since 8d3938e) |
-| mutants, all / control | 26 of 30, 14 of 20 | top: pass (one control survivor, u_addr_gen.fire); partition 27 of 30 and 15 of 20 | met | `signoff --only mutants`, top 95e0648, partition bba0f04 |
+| mutants, all / control | 26 of 30, 14 of 20 | top: pass, with two survivors in the draw of 367e396 (u_addr_gen.fire in control, and in all a Booth-digit term of partition 6's w_real, listed under C-22 in the design review); partition 26 of 30 and 16 of 20 on the rebuilt partition's run (survivors under C-23) | met (survivors C-22, C-23 without better tests yet) | `signoff --only mutants` in `make ci` at 367e396; partition in the sign-off run at 9217899 |
 | partition cells at first synthesis | about 26,000 | 28,708 at depth 8 with the split read path and the Booth-digit registers (31,422 before them) | nearest depth chosen at 48c43be | `make synth-partition`, 0932124 |
 | top's own cells | about 18,000 | 33,115 with the flow's mapping (buffers, scan and the 512-bit pass-through), 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` size check, RTL of ea95281 (fd6e787 database) |
 | partition utilization at start | 52% | 52.7% of the fixed 171.8 x 141.8 um core (global placement report) | met (52 +- 1.5) | `make gpl-partition` at 8379524 |
