@@ -138,6 +138,31 @@ In the multiplier, the paths from the digit registers read -6.3 ps on this unrep
 start at the x operand (s1_imag_a[32] into real_m1, -60.6 ps), by the flow's own timing of
 ``6_final`` with its SPEF.
 
+Partition kit-update ECO
+------------------------
+
+``make kit-eco-partition NUM_THREADS=8`` on the rebuilt partition's final database (the routed one,
+as above) ran through, although its repair also works with the incremental global route:
+
+============================== ============== ==============
+figure                         before repair  after the ECO
+============================== ============== ==============
+setup at SS, func (ps)         -182.8         -52.0
+hold at FF, func (ps)          -15.0          +13.7
+multiplier setup at SS (ps)    -103.6         -20.3
+============================== ============== ==============
+
+62 INVx1 SLVT cells were swapped for their LVT twins, no banned cell is left (``scripts/
+banned_cells.py`` on the ECO netlist: 0 of 106,779 cells; the frozen netlist has 62), 60 frozen
+cells moved and 595 fill cells were removed (99.38% of the frozen instances unmoved, 99.86% without
+fill), and detailed routing ended with 0 markers after 26 minutes.
+
+``signoff run signoff/pse_partition_eco.toml --record -j 8`` at commit c2c5ec5: FAIL. Frozen (99.85%
+of instances unmoved), equivalence, the RTL check, DRC, LVS, routing, power and every gate-level run
+pass, and IR drop passes at 0.400% (its pending row goes). Setup stays open at -52.0 ps on 260 of
+7,871 endpoints (transfer_phase into g_bank[5]'s wd_in), and the clocks fail as in the frozen
+partition (port skew 56.8 ps on xbar_out_valid, clock slew 68.3 ps on 4 pins).
+
 RTL check
 ---------
 
@@ -154,4 +179,5 @@ Not run
 -------
 
 The top was not routed in this pass, so it has no sign-off, flat timing, IR sum or kit-update ECO.
-The rebuilt partition's kit-update ECO was not run, and its post-route repair stage stands as above.
+The rebuilt partition's post-route repair stage stands as above, and its views were not given to a
+top.

@@ -25,7 +25,9 @@ stage stopped on this build with a tool error (RSZ-0074, four workarounds tried)
 database is the routed one without it: setup -155.4 ps at SS on the write data into the banks, hold
 -14.3 ps at FF, one port register 57.4 ps off the mean and four clock pins at 68.2 ps stay open.
 Bench, coverage, mutants, gate-level runs, equivalence, DRC, LVS and routing pass. The sixth pass's
-partition (commit 814f826, with post-route repair) had read -34.0 ps.
+partition (commit 814f826, with post-route repair) had read -34.0 ps. The kit-update ECO of the
+rebuilt partition ran through, with its own repair: no banned cell, 99.85% of frozen instances
+unmoved, IR 0.400%, setup -52.0 ps and the same two clock misses (sign-off at c2c5ec5).
 
 The top was last routed and signed off on the database of commit fd6e787 (fourth pass), and its
 rows below come from there. The rebuilt top of the sixth pass (commit 814f826) reached its second
@@ -65,9 +67,10 @@ a database newer than fd6e787, and the rebuilt partition's kit-update ECO is lis
 | top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 120.1 ps (1,317 of 1,577 port registers); 81.1 ps on 3 pins; partition pins 210.7 to 347.9 ps against registers 210.7 to 645.5 ps (own report) | open | same run; `scripts/clock_report.py` |
 | top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 2.99% VDD, 2.94% VSS (15.2% and 7.7% at 3f23654); 3.455% added | open | same run; `scripts/ir_flat_sum.py` |
 | flat timing, all eight partitions | 0 | func setup -232.4 ps at SS (the partitions' read path of 423c076), +76.1 ps at FF; hold -13.0 ps at FF (four pot_data output ports); shift met; both scan_in cuts' proofs hold (0 misses in func) | open | `scripts/flat_timing.sh` with the SDC of 3573547 on the sign-off runs of fd6e787 (top) and 423c076 (partition) |
-| kit-update ECO: banned cells | none in any netlist | 0 in the partition ECO (50 INVx1 SLVT swapped, sixth pass) and in the top ECO of fd6e787 (39 swapped), partitions counted inside the top | met | `make kit-eco-partition` on the partition built at 44dd98f (d868537); top: `make kit-eco-top` on fd6e787 with the fifth pass's partition ECO, flow of 9dd1794; `scripts/banned_cells.py` |
-| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.96% (4 moved, 42 fill cells removed); top 99.98% of cells, fill aside (13 moved, fd6e787) | met (top: the stage's own count; its sign-off run not made) | `signoff run signoff/pse_partition_eco.toml --record` at d868537; the top ECO's stage report |
-| kit-update ECO: partition setup / hold | 0 / 0 | -36.6 ps at SS / +13.5 ps at FF (frozen -34.0 / +14.1); the butterfly multiplier -49.8 ps before repair and -16.4 ps after it (ECO stage, on its own parasitics) | open (setup) | same run; the ECO stage's report |
+| kit-update ECO: banned cells | none in any netlist | 0 in the rebuilt partition's ECO (62 INVx1 SLVT swapped; 0 of 106,779 cells) and in the top ECO of fd6e787 (39 swapped), partitions counted inside the top | met | `make kit-eco-partition` on the partition rebuilt at 8379524, `scripts/banned_cells.py`; top: `make kit-eco-top` on fd6e787 with the fifth pass's partition ECO, flow of 9dd1794 |
+| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.85% by sign-off (60 moved, 595 fill cells removed); top 99.98% of cells, fill aside (13 moved, fd6e787) | met (top: the stage's own count; its sign-off run not made) | `signoff run signoff/pse_partition_eco.toml --record` at c2c5ec5; the top ECO's stage report |
+| kit-update ECO: partition setup / hold | 0 / 0 | -52.0 ps at SS (260 endpoints, the write data into the banks) / +13.7 ps at FF; the frozen database without post-route repair read -155.4 ps, and the ECO's repair took it there. The butterfly multiplier -103.6 ps before repair and -20.3 ps after it (ECO stage, on its own parasitics) | open (setup) | same run; the ECO stage's report |
+| kit-update ECO: partition IR, clocks | IR at most 0.6%; port skew 46.9 ps, clock slew 60 ps | IR 0.400% / 0.402%; port skew 56.8 ps on xbar_out_valid, clock slew 68.3 ps on 4 pins | IR met, clocks open | same run |
 
 ## Layout of the repository
 
