@@ -102,8 +102,8 @@ partition and `--only lock,design,bench,coverage,mutants` at the top; the confli
 at depths 8, 16 and 32; the model's tests; the partition flow through global placement followed by
 `signoff run --early` on its database, `scripts/check_floorplan.py` and `scripts/slvt_share.py`; and
 the top's synthesis followed by `signoff run --early` on its netlist. `.ci/run` installs what it needs
-on a fresh machine and calls it. On a clean clone of commit a6954d8 with an empty HOME it passed in 7.8 minutes
-(the top's mutants, 529 s, are the longest part).
+on a fresh machine and calls it. On a clean clone of commit 367e396 with an empty HOME it passed in
+9.9 minutes (the top's mutants, 579 s, are the longest part).
 
 ## Flow
 
