@@ -431,9 +431,10 @@ Further findings came from the sixth pass.
    * - C-20
      - The partition's post-route repair stage stopped with RSZ-0074: the incremental global route
        held a repaired net from one of its 13 pins, and rebuffering reads its tree from there.
-     - Four workarounds on a scratch copy (no buffering, dont_touch, a fresh incremental route of
-       the net, removing its buffer) and a repair without an incremental route (a segmentation
-       fault) did not get through.
+     - Five workarounds on a scratch copy (no buffering, dont_touch, a fresh incremental route of
+       the net, removing its buffer, extraction in a session of its own) and a repair without an
+       incremental route (a segmentation fault) did not get through. The kit-update ECO's repair
+       on the same database ran through.
      - Open. The rebuilt partition was signed off from its routed database, setup -155.4 ps.
    * - C-21
      - Global placement at 5 threads stopped with DPL-0017: the fence clamp left a port register on

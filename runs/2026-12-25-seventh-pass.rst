@@ -101,7 +101,7 @@ The post-route repair stage then stopped::
     'net12116' at grid (110295, 44745): found route to 1 pins, expected 13
 
 The setup repair's rebuffering reads each net's tree from the incremental global route, which holds
-the routed wires, and that route reached one of the net's 13 pins. Four ways round it were tried on
+the routed wires, and that route reached one of the net's 13 pins. Five ways round it were tried on
 a scratch copy of the routed database:
 
 1. Setup repair without buffering (``-skip_buffering``): the same error on the same net.
@@ -112,9 +112,13 @@ a scratch copy of the routed database:
    rebuffer12155 (4 pins), reached -73.8 ps, and stopped again on hold12539 (7 pins), whose removal
    stopped the global router (``GRT-0703 No segment was found in the routing that connects to the
    pin position``).
+5. Extraction in a session of its own, as the kit-update ECO does it (extraction there had left
+   zero-length pieces in the routed wires): the same error on the same net, also at 8 threads.
 
 Repair with no incremental route at all stopped with a segmentation fault in ``repair_timing``.
-So the partition's final database of this pass was made from the routed one, without post-route
+The kit-update ECO's repair on the same routed database, which also works with the incremental
+global route, ran through (below), so the difference between the two stages is the next thing to
+read. The partition's final database of this pass was made from the routed one, without post-route
 repair (``make final-partition final_from_partition=route final_stage_partition=5_2_route``), and
 signed off as it stands.
 

@@ -21,7 +21,7 @@ The seventh pass (runs/2026-12-25-seventh-pass.rst) rebuilt the partition with i
 registered as Booth digits, extra M5 supply pairs at the pin-side row ends and a corrected fence
 clamp, and ran its whole sign-off (commit 9217899). IR drop now passes (0.400% against 0.6%), and
 the RTL check passes with the clock gate modelled as a latch (commit 93e8326). The post-route repair
-stage stopped on this build with a tool error (RSZ-0074, four workarounds tried), so the signed-off
+stage stopped on this build with a tool error (RSZ-0074, five workarounds tried), so the signed-off
 database is the routed one without it: setup -155.4 ps at SS on the write data into the banks, hold
 -14.3 ps at FF, one port register 57.4 ps off the mean and four clock pins at 68.2 ps stay open.
 Bench, coverage, mutants, gate-level runs, equivalence, DRC, LVS and routing pass. The sixth pass's
