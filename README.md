@@ -119,7 +119,8 @@ on a fresh machine and calls it. On a clean clone of commit 367e396 with an empt
 
 On the partition of the seventh pass the post-route repair stage (`make eco-partition`) stops with
 RSZ-0074, and its final database was made with `make final-partition final_from_partition=route
-final_stage_partition=5_2_route`, which skips that stage.
+final_stage_partition=5_2_route`, which skips that stage. Every target that needs the partition's
+final database (`make signoff` too) needs the same two settings until that stage runs through.
 
 Each stage repeats only when the content of its inputs changed. `NUM_THREADS` (default 4) pins the
 thread count. `make place-top VIEW_STAGE=5_place` starts the top from the placed partition's views.
