@@ -446,11 +446,14 @@ Further findings came from the sixth pass.
    * - C-22
      - The top's mutant draw in CI at commit 367e396 left a new survivor in the Booth digit
        encoding: w_real[13] inverted in the term ~bits[2] & bits[1] & bits[0] of partition 6's
-       w_real_digits_a. Every bench run passed with it. Twiddles with bits 12 and 11 set are read
-       (entries 2, 4, 12 and 22 among the even ones), so the mutated gate of the netlist is likely
-       on a path that only the Green factors take; this is not yet traced.
-     - None yet. The check passes (enough mutants caught), but the survivor needs a bench case
-       that reaches it.
+       w_real_digits_a. Every bench run passed with it. w_real[13] enters that term twice, as
+       bits[2] of digit 6 and as bits[0] of digit 7. Inverted in digit 7's term, the term can fire
+       only where bits[1] and bits[0] differ, where the digit's one bit is set and the magnitude
+       select takes x whatever two says, so that mutant is equivalent. Inverted in digit 6's term,
+       it changes every product by a twiddle with bits 12 and 11 set (entries 2, 4, 12 and 22
+       among the even ones), which the bench reads.
+     - None yet. Which occurrence the draw took is not yet read from the mutated netlist; the
+       first would be listed as equivalent, the second would need a bench case.
      - Open.
    * - C-23
      - The rebuilt partition's own draw (sign-off run at 9217899) caught 26 of 30 and 16 of 20.
