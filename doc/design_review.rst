@@ -427,7 +427,9 @@ Further findings came from the sixth pass.
      - Hold repair at the top may use the RVT delay cells (commit 34b149c): 4,047 hold cells in
        place of 5,807, 505 at the west edge.
      - Open. The port registers' clock (C-8) and the eigenvalue tables' density remain, and the
-       top has not been routed since the fourth pass.
+       top has not been routed since the fourth pass. Rebuilt on the new partition's views, the
+       top's second repair left hold at -19.7 ps at FF with the delay cells (RSZ-0064), where
+       BUFx2 had reached +10.0 ps.
    * - C-20
      - The partition's post-route repair stage stopped with RSZ-0074: the incremental global route
        held a repaired net from one of its 13 pins, and rebuffering reads its tree from there.

@@ -167,6 +167,31 @@ pass, and IR drop passes at 0.400% (its pending row goes). Setup stays open at -
 7,871 endpoints (transfer_phase into g_bank[5]'s wd_in), and the clocks fail as in the frozen
 partition (port skew 56.8 ps on xbar_out_valid, clock slew 68.3 ps on 4 pins).
 
+Top on the rebuilt partition's views
+------------------------------------
+
+``make repair2-top NUM_THREADS=12`` at commit 535727d, with the rebuilt partition's views (from its
+final database made from the routed one) and the delay cells for hold:
+
+=================== ========== ============ ========== ========= ===================================
+stage               WNS (ps)   TNS (ps)     hold (ps)  cells     note
+=================== ========== ============ ========== ========= ===================================
+global placement    -474.3     --           +4.0       39,768    overflow 0.0848
+placed              -6.0       -10          +3.9       41,261
+clock tree          -84.9      -1,118       +7.4       47,434    3,217 HB4xp67 hold cells
+global route        -160.7     -25,075      -44.3      47,434    sixth pass: -313.5 ps
+repair              0.0        0            -18.1      48,541
+global route 2      -183.8     -11,893      -13.1      48,541    sixth pass: -415.0 ps
+repair 2            +0.2       0            -19.7      48,885    3,899 hold cells, RSZ-0064
+=================== ========== ============ ========== ========= ===================================
+
+The tree stage put the partitions' clock pins at 222.8 to 318.7 ps at SS against a due time of
+110.9 ps, so the partitions' flops are still clocked 112 to 208 ps after the spine's (C-8). Of the
+hold cells, 489 stand within 50 um of the west edge after the tree and 503 after the second repair.
+The second repair closed setup but left hold at -19.7 ps at FF (``RSZ-0064 Unable to repair all
+hold checks within margin``), where the sixth pass's BUFx2 repair had reached +10.0 ps, so the
+delay cells' hold repair needs a look before the top is routed. The top was not routed.
+
 RTL check
 ---------
 
@@ -182,6 +207,7 @@ on the changed RTL. The top's rtl check needs a routed top.
 Not run
 -------
 
-The top was not routed in this pass, so it has no sign-off, flat timing, IR sum or kit-update ECO.
+The top was rebuilt only to its second repair stage, so it has no routed database, sign-off, flat
+timing, IR sum or kit-update ECO from this pass.
 The rebuilt partition's post-route repair stage stands as above, and its views were not given to a
 top.

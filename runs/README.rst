@@ -71,6 +71,10 @@ partition   grt        8379524 (8)  -249.7    -58,009    -109.7     --         n
 partition   repair2    8379524 (8)  -46.4     -469       -12.5      --         not run   7.2%  5,241 um2    2026-12-25-seventh-pass
 partition   routed     8379524 (8)  -155.4    -17,183    -14.3      --         0         7.2%  5,241 um2    2026-12-25-seventh-pass (extracted; eco stopped, RSZ-0074)
 partition   sign-off   9217899 (8)  -155.4    -17,150    -14.3      --         0         7.2%  5,241 um2    2026-12-25-seventh-pass (no post-route repair)
+top         placed     535727d      -6.0      -10        3.9        0.0848     not run   --    --           2026-12-25-seventh-pass (rebuilt partition views)
+top         clock tree 535727d      -84.9     -1,118     7.4        --         not run   --    --           2026-12-25-seventh-pass
+top         grt        535727d      -160.7    -25,075    -44.3      --         not run   --    --           2026-12-25-seventh-pass
+top         repair2    535727d      0.2       0          -19.7      --         not run   --    --           2026-12-25-seventh-pass (RSZ-0064, 48,885 cells)
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
 
 Hold figures of placed rows are before the clock tree and before hold repair. Sign-off rows give the

@@ -35,7 +35,9 @@ repair stage at 0.0 ps, but its detailed routing does not converge: a trial left
 12 iterations of growing length and was stopped at 98 minutes. The causes found are the hold buffers
 on the west edge's inputs (1,456 of 5,807) and the eigenvalue tables' logic packed to 80-94%; the
 top's hold repair now uses delay cells (4,047 hold cells on a trial), and the port registers' clock
-and that density are the next work. The top has no sign-off, flat timing, IR sum or kit-update ECO on
+and that density are the next work. Rebuilt on the new partition's views (commit 535727d), the top
+reached its second repair stage at +0.2 ps of setup and -19.7 ps of hold at FF with 48,885 cells, and
+the partitions' clock pins still come 112 to 208 ps after their due time; it was not routed. The top has no sign-off, flat timing, IR sum or kit-update ECO on
 a database newer than fd6e787, and the rebuilt partition's kit-update ECO is listed below.
 
 ## Targets and measured results
