@@ -45,6 +45,16 @@ def corner_grid(seed):
     return grid
 
 
+def spread_tables(seed):
+    """Eigenvalue tables of 64 to 2,016 in place of the Laplacian's."""
+    rng = random.Random(seed)
+
+    def entry():
+        return rng.randint(32, 63) << rng.randint(1, 5)
+
+    return [entry() for _ in range(model.NX)], [entry() for _ in range(model.NY)], [entry() for _ in range(model.NZ)]
+
+
 CASES = {
     "cos_random": (model.COSINE, lambda: random_grid(11, -CHARGE_LIMIT, CHARGE_LIMIT)),
     "sin_random": (model.SINE, lambda: random_grid(12, -CHARGE_LIMIT, CHARGE_LIMIT)),
@@ -52,6 +62,13 @@ CASES = {
     "sin_impulses": (model.SINE, impulse_grid),
     "cos_impulses": (model.COSINE, impulse_grid),
     "cos_corners": (model.COSINE, lambda: corner_grid(14)),
+}
+
+# Cases with tables of their own, whose potentials solve no Poisson problem. The Laplacian's tables keep
+# the factors of partitions 1, 2, 3, 5 and 6 below 16,384. Seed 118 gives the factors of bins 0 to 8,
+# which the multiplier takes as w_real, every pattern of Booth digits 1 to 7 in every partition.
+TABLE_CASES = {
+    "sin_tables": (model.SINE, lambda: random_grid(15, -CHARGE_LIMIT, CHARGE_LIMIT), lambda: spread_tables(118)),
 }
 
 
@@ -75,9 +92,12 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    for name, (wall, make_grid) in CASES.items():
+    cases = {name: (wall, make_grid, lambda wall=wall: model.default_tables(wall))
+             for name, (wall, make_grid) in CASES.items()}
+    cases.update(TABLE_CASES)
+    for name, (wall, make_grid, make_tables) in cases.items():
         grid = make_grid()
-        tables = model.default_tables(wall)
+        tables = make_tables()
         beats = model.grid_to_beats(grid)
         potentials = model.solve_beats(beats, tables, wall, check=True)
         write_beats(os.path.join(args.out, name + ".chg.hex"), beats)

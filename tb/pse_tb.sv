@@ -27,6 +27,7 @@ module pse_tb;
   localparam int TABLE_ENTRIES = 80;
   localparam int REFILL_CYCLES = 16384;
   localparam int SOLVE_LIMIT = 40000;
+  localparam int FULL_RATE_SOLVE_CYCLES = 35136;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 4;
   localparam int REG_TIMEOUT = 600;
@@ -717,6 +718,13 @@ module pse_tb;
                      case_name, mismatch_beats, mismatch_words));
     end
     if (cycles > longest_solve) longest_solve = cycles;
+
+    // No phase waits on the data or on a refill, so at full stream rate every solve has one length.
+    if (ready_mode == READY_HIGH && charge_gap_percent == 0 && cycles != FULL_RATE_SOLVE_CYCLES) begin
+      fail($sformatf("%s took %0d cycles with both streams at full rate, expected %0d", case_name, cycles,
+                     FULL_RATE_SOLVE_CYCLES));
+    end
+
     if (longint'(value) < cycles - 1 || longint'(value) > cycles + 1) begin
       fail($sformatf("SOLVE_CYCLES reads %0d, the stream took %0d cycles", value, cycles));
     end
@@ -914,7 +922,7 @@ module pse_tb;
   task automatic test_stalls();
     logic [31:0] status;
     longint cycles;
-    load_config("sin_random");
+    load_config("sin_tables");
     program_config();
     start_refill();
 
@@ -931,7 +939,7 @@ module pse_tb;
     ready_mode = READY_STALLS;
     charge_gap_percent = 30;
     solve_timeout = 120000;
-    start_solve("sin_random");
+    start_solve("sin_tables");
     while (pot_count < BEATS && cycle < solve_start_cycle + solve_timeout) begin
       repeat ($urandom_range(4000, 500)) @(negedge clk);
       interrupted_access(1'b0, REG_SOLVE_COUNT, 32'h0, $urandom_range(6), $urandom_range(1), 1'b0, REG_STATUS, status);

@@ -125,3 +125,26 @@ def test_cases_on_disk_match_the_model():
     with open(os.path.join(folder, name + ".pot.hex")) as handle:
         stored = [int(line, 16) for line in handle if not line.startswith("//")]
     assert stored == model.solve_beats(beats, model.default_tables(wall), wall)
+
+
+def test_table_case_gives_every_booth_pattern():
+    _, _, make_tables = gen_cases.TABLE_CASES["sin_tables"]
+    green = model.green_factors(make_tables())
+    for part in range(model.PARTITIONS):
+        factors = [factor for pencil in green[part] for factor in pencil[:9]]
+        for digit in range(1, 8):
+            patterns = {(factor << 1) >> (2 * digit) & 7 for factor in factors}
+            assert len(patterns) == 8, (part, digit)
+
+
+def test_table_case_on_disk_matches_the_model():
+    folder = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
+    name = "sin_tables"
+    wall, make_grid, make_tables = gen_cases.TABLE_CASES[name]
+    tables = make_tables()
+    with open(os.path.join(folder, name + ".cfg.hex")) as handle:
+        stored = [int(line, 16) for line in handle if not line.startswith("//")]
+    assert stored == [wall] + tables[0] + tables[1] + tables[2]
+    with open(os.path.join(folder, name + ".pot.hex")) as handle:
+        stored = [int(line, 16) for line in handle if not line.startswith("//")]
+    assert stored == model.solve_beats(model.grid_to_beats(make_grid()), tables, wall, check=True)
