@@ -446,22 +446,68 @@ Further findings came from the sixth pass.
        57.4 ps after the port registers' mean at SS (at most 46.9), open under
        pse_partition:clocks.
    * - C-22
-     - The top's mutant draw in CI at commit 367e396 left a new survivor in the Booth digit
-       encoding: w_real[13] inverted in the term ~bits[2] & bits[1] & bits[0] of partition 6's
-       w_real_digits_a. Every bench run passed with it. w_real[13] enters that term twice, as
-       bits[2] of digit 6 and as bits[0] of digit 7. Inverted in digit 7's term, the term can fire
-       only where bits[1] and bits[0] differ, where the digit's one bit is set and the magnitude
-       select takes x whatever two says, so that mutant is equivalent. Inverted in digit 6's term,
-       it changes every product by a twiddle with bits 12 and 11 set (entries 2, 4, 12 and 22
-       among the even ones), which the bench reads.
-     - None yet. Which occurrence the draw took is not yet read from the mutated netlist; the
-       first would be listed as equivalent, the second would need a bench case.
-     - Open.
+     - The top's mutant draw in CI at commit 367e396 left a survivor in the Booth digit encoding:
+       w_real[13] inverted in the term ~bits[2] & bits[1] & bits[0] of partition 6's
+       w_real_digits_a. The earlier reading here (equivalent if the draw took digit 7's
+       occurrence) was wrong. With w_real[13] inverted as bits[0] of digit 7, the pattern 011
+       (+2) no longer fires and the digit reads 0. Under the Laplacian's tables every Green's
+       factor of partitions 1, 2, 3, 5 and 6 stays below 16,384, so digit 7 only ever saw 000
+       and 001 and no case could tell. Inverted as bits[2] of digit 6, the current workload
+       already fails (2,048 of 2,048 beats wrong).
+     - A case of its own, sin_tables: random charges with eigenvalue tables of 64 to 2,016, whose
+       Green's factors give every pattern of Booth digits 1 to 7 in every partition (73 to 165
+       factors a partition at 011). The stalls run uses it in place of sin_random, which four
+       other runs keep. The model's tests hold both the digit coverage and the stored files.
+     - Closed. On a scratch copy with the mutant in partition 6 the stalls run fails with
+       "sin_tables: 2048 potential beats (16384 words) differ from the model", and every run
+       passes without it (bench 16.8 s in all, 15.0 s before).
    * - C-23
      - The rebuilt partition's own draw (sign-off run at 9217899) caught 26 of 30 and 16 of 20.
        Survivors: the conflict buffer's entry address match (wr0_match) and entry_data write
        address, the rounding bit of real_minus_swapped in the butterfly, in_flight in the pass
        controller's pipeline enable, entry_bank's reset value, split_column in self_point, and
        u_addr_gen.fire in write1_from_a and write1_upper (as C-13).
-     - None yet beyond C-13's argument for fire.
-     - Open. Each needs a bench case that reaches it, or a proof that it is equivalent.
+     - self_point stuck at 0 sends the self point out as two issues with two-cycle reads; the
+       data stays right and only the solve grows to 35,148 cycles, which the bench's bound of
+       40,000 let through. The bench now requires exactly 35,136 cycles whenever both streams
+       run at full rate (11 such solves in the eight runs). The others change no output under any
+       legal input. The rounding bit matters only with sh1 set, and real_minus_swapped is chosen
+       only for a coefficient of +j or -j, which the address generator gives only in z-multiply
+       sub-pass C and the re-pack, both with sh1 clear. The extra pipeline-enable edges come only
+       when in_flight is 0, when every valid flop is already 0, and each later issue reloads every
+       stage. write1_from_a and write1_upper matter only with op_valid; after a fire both designs
+       load the same value, and the only other op_valid (a split's second read) has both fields at
+       the constant 1. entry_bank[0] is loaded by wr1 only with seven entries held, and a read
+       (the only cycle that makes entries) follows a fire that needs at most four, so at most six
+       are held at any read. The two conflict-buffer address survivors need entry 2 valid with the
+       two address compares differing, or wr0 loading entry 5; in the workload on u_part0 neither
+       came once in 8,072 cycles with entry 2 valid. That figure is from one instrumented
+       simulation, not a proof. The buffer's unit bench reaches and fails both.
+     - The partition's draw with the new bench (same seed) catches 26 of 30 and 17 of 20, and the
+       survivors left are exactly those argued above. A caveat: a partition mutant goes into all
+       eight instances, so the sequencer's lockstep assertion cannot catch a mutant that only
+       shifts one partition's timing.
+   * - C-24
+     - The repair stages over-padded hold in the partition. Their global route reserved 25% of
+       each layer where the route stage reserves 10%, so it took the pipeline tree's upper nets
+       round the SRAM columns (one net at 43 fF and 4.9 kohm that routed at 25 fF and 2.1 kohm).
+       Capture clocks then read 150 ps late at FF, hold read -115 ps at the second global route,
+       and repair put up to ten delay buffers on paths that sign-off found 134 ps clear of hold.
+       Of the seventh pass's 712 failing setup endpoints, 685 carried more delay in hold buffers
+       than they missed by.
+     - The partition's repair stages estimate with the route stage's 10% (flow/grt.tcl).
+     - See 2026-12-26-eighth-pass.
+   * - C-25
+     - Two clock misses of the seventh pass sat on long leaves: the bypass registers' leaf spans
+       53 um (68.2 ps of clock slew at TT), and xbar_out_valid stands 42 um from its leaf buffer
+       (57.4 ps after the port registers' mean at SS).
+     - A leaf whose sinks span more than 50 um hands its far half to a second buffer on the same
+       parent net, as at the top (flow/pse_partition/clock.tcl).
+     - See 2026-12-26-eighth-pass.
+   * - C-26
+     - The two-cycle split read is not safe at depth 8 as written. HELD_LIMIT (depth - 4) covers
+       two read cycles after the decision, but a split issue reads at I+1 and I+2, so
+       held_count could reach 8 at the second read and drop a write.
+     - None in the frozen RTL. The case cannot arise today only because no split pair shares a
+       bank (all pairs checked, C-13).
+     - Listed as a weakness. A change of the bank hash or of the split pairs must revisit it.

@@ -11,6 +11,14 @@ open_stage $from
 # These routes only give repair its parasitics; the route stage routes afresh and must be free of
 # overflow. A few overflowed edges here (two of one track each at the partition's clock pin) are
 # let through.
+#
+# The partition estimates with the route stage's 10%. At 25% the global router took the
+# pipeline tree's upper nets round the SRAM columns (43 fF and 4.9 kohm on one net that routed
+# at 25 fF and 2.1 kohm), so hold at FF read -115 ps where the routed clock needed none, and
+# the repair stages put up to ten delay buffers on paths that then missed setup by 155 ps.
+if {$level eq "pse_partition"} {
+  set layer_adjustment 0.10
+}
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_iterations 30 -congestion_report_file $build/$to.congestion.rpt \
   -allow_congestion

@@ -2,8 +2,7 @@
 #
 # Each repair before routing ended at zero slack on global-route parasitics that detailed routing
 # did not keep (the long read-data wires took other detours). This stage reads the routed wires
-# themselves, repairs with the routed cells locked, and routes again along guides that the global
-# router keeps from the old wires.
+# themselves, repairs with the routed cells locked, and routes the whole partition again.
 source flow/lib/flow.tcl
 source flow/lib/repair.tcl
 source flow/lib/eco.tcl
@@ -28,14 +27,22 @@ proc read_routed_parasitics {name} {
 read_routed_parasitics ${from}_extracted
 report_stage ${from}_extracted
 
-# A net whose pins, cells or places differ after repair loses its wires before the global router
-# takes the changes
-set before [net_signatures]
+# The wires go once extracted, before repair. On a routed design repair_timing builds its buffer
+# trees from global routes, and the stored guides miss a pin on a quarter of the nets here
+# (RSZ-0074); without wires it uses Steiner trees, as before routing. The detailed router could not
+# reuse the wires anyway: it reads them back with breaks (checkConnectivity on 5,074 nets, then a
+# crash).
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
-# The global router takes the routed nets' wires as its usage and reroutes only the nets that
-# repair touches
-set route_adjustment [dict get {pse_partition 0.20 pse 0.25} $level]
+# A fresh global route with the route stage's settings, which repair's changes then update
+set route_adjustment [dict get {pse_partition 0.10 pse 0.25} $level]
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 30 -congestion_report_file $build/$to.congestion.rpt
+set before [net_signatures]
 global_route -start_incremental
 
 set frozen {}
@@ -65,31 +72,17 @@ foreach inst $frozen {
 }
 check_placement -verbose
 
+# Nets whose pins, cells or places changed
 set after [net_signatures]
 set changed 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr changed
   }
-  set net [[ord::get_db_block] findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
 }
 puts "eco_changed_nets $changed"
 
 global_route -end_incremental
-
-# The detailed router reads this kit's routed wires back with breaks (checkConnectivity on 5,074
-# nets, then a crash), so every wire is removed and routed again along the guides. The guides of
-# untouched nets come from their old wires, so they take much the same path.
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 detailed_route -output_drc $build/$to.drc.rpt -droute_end_iter 64 -verbose 0
 set violations [detailed_route_num_drvs]
 

@@ -85,6 +85,67 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "leaf buffers moved to their sinks: $moved"
 
+# Long leaves split
+# A leaf whose sinks span more than 50 um (width plus height) hands its far half to a second
+# buffer of the same size on the same parent net. In the seventh pass a 53 um leaf of the bank
+# array's bypass registers reached 68.2 ps of clock slew at TT (at most 60), and the last port
+# register of a 51 um leaf (xbar_out_valid, in its strip's corner) came 57.4 ps after the port
+# registers' mean at SS (at most 46.9).
+set split 0
+with_synchronizers_released {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] < 4 || [llength $sinks] != [llength [$net getITerms]] - 1} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= 50 * $dbu} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sinks [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set near [lrange $sinks 0 [expr {$half - 1}]]
+    set far [lrange $sinks $half end]
+    set driver_at [lindex [[$inst findITerm Y] getAvgXY] $axis]
+    set near_at [expr {[tcl::mathop::+ {*}[lmap sink $near {lindex $sink $axis}]] / double([llength $near])}]
+    set far_at [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink $axis}]] / double([llength $far])}]
+    if {abs($near_at - $driver_at) > abs($far_at - $driver_at)} {
+      set far $near
+    }
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split]
+    set split_net [odb::dbNet_create $block clknet_split_$split]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    set far_x [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far]))}]
+    set far_y [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far]))}]
+    $buffer setLocation $far_x $far_y
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+puts "long leaves split: $split"
+
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the same net as the
 # nearest leaf buffer of its own net's tree (a leaf of a gated tree would clock it only when
 # that gate is open). Hung on that leaf directly, an SRAM 86 um away was clocked 543 ps after
@@ -161,3 +222,4 @@ foreach {clock_pin root_net} $sram_clocks {
   incr index
 }
 puts "SRAM clock buffers: $index"
+
