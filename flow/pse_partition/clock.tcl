@@ -222,4 +222,3 @@ foreach {clock_pin root_net} $sram_clocks {
   incr index
 }
 puts "SRAM clock buffers: $index"
-
