@@ -55,7 +55,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# The repair stages' sequence, on the routed parasitics
+# The repair stages' sequence, on the routed parasitics, with margins for the routing that follows.
+# Every wire is routed again after repair, and in the eighth pass that moved the partition's worst
+# setup slack from +0.2 ps to -22.5 ps and its worst hold slack from +15.0 ps to -15.1 ps, both at
+# the SRAMs' inputs. Setup repair therefore aims 20 ps high and hold repair 15 ps higher than
+# before routing.
+set hold_margin [expr {$hold_margin + 15}]
+rename repair_timing repair_timing_unmargined
+proc repair_timing {args} {
+  if {"-setup" in $args} {
+    lappend args -setup_margin 20
+  }
+  repair_timing_unmargined {*}$args
+}
 repair_sequence
 
 # Only new and resized cells move

@@ -222,3 +222,75 @@ foreach {clock_pin root_net} $sram_clocks {
   incr index
 }
 puts "SRAM clock buffers: $index"
+
+# Gated branches padded to the free registers
+# The builder's latency balancing left the clock gates' registers 30 to 36 ps ahead of the free
+# ones at this stage, and 45 ps once routed (eighth pass: free 350 ps,
+# pipeline 305 ps, conflict buffer 306 ps at SS). Paths from the free registers into the conflict
+# buffer's entries then missed setup by 57 ps, and the port registers behind a gate and those
+# without one spread the port skew. A gate whose registers come more than 12 ps before the free
+# registers' mean gets a buffer ahead of its clock pin on each pass.
+set_propagated_clock [all_clocks]
+proc slow_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set registers {}
+    foreach pin [get_fanout -from [sta::find_pin [$inst getName]/GCLK] -endpoints_only -flat] {
+      if {[string match */CLK [get_full_name $pin]]} {
+        lappend registers $pin
+      }
+    }
+    lappend gates $inst $registers
+  }
+}
+set padded 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set gated [dict create]
+  foreach {gate registers} $gates {
+    foreach pin $registers {
+      dict set gated [get_full_name $pin] 1
+    }
+  }
+  set free {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
+        || [dict exists $gated [get_full_name $pin]]} {
+      continue
+    }
+    lappend free [slow_arrival $pin]
+  }
+  set due [expr {[tcl::mathop::+ {*}$free] / double([llength $free])}]
+  set report [format "gated registers due at %.1f ps:" $due]
+  set added 0
+  foreach {gate registers} $gates {
+    set times [lmap pin $registers {slow_arrival $pin}]
+    set early [expr {$due - [tcl::mathop::+ {*}$times] / double([llength $times])}]
+    append report [format " %s %+.1f" [$gate getName] [expr {-$early}]]
+    if {$early > 12} {
+      set block [ord::get_db_block]
+      set clock_pin [$gate findITerm CLK]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_gate_pad_$padded]
+      set net [odb::dbNet_create $block clknet_gate_pad_$padded]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      incr padded
+      incr added
+    }
+  }
+  puts $report
+  if {$added == 0} {
+    break
+  }
+}
