@@ -88,11 +88,9 @@ set clock_wire_layer M5
 # After repair the register port's read multiplexer, the potential port and the eigenvalue tables
 # filled 85 to 96% of 5 um bins, where detailed routing stalled (823 markers after nine iterations
 # of up to 9 minutes each), while the top's cells cover a tenth of the free area. Global placement
-# therefore aims lower, and every legalization keeps a site free beside each cell.
+# therefore aims lower. A site of padding beside each cell crashed the detailed placer in
+# checkPadding here, so there is none.
 set place_density 0.45
-if {[namespace exists ::ord]} {
-  set_placement_padding -global -left 1 -right 1
-}
 # The scan and reset wires from the south pins cross a partition's height to the spine, so long
 # wires get repeaters at placement
 set max_wire_length 150
