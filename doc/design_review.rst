@@ -437,7 +437,10 @@ Further findings came from the sixth pass.
        the net, removing its buffer, extraction in a session of its own) and a repair without an
        incremental route (a segmentation fault) did not get through. The kit-update ECO's repair
        on the same database ran through.
-     - Open. The rebuilt partition was signed off from its routed database, setup -155.4 ps.
+     - The stage runs through since commit b6ecc5a: it removes the signal wires once extracted
+       and routes globally afresh, so that repair builds its trees from Steiner trees (on a routed
+       design repair reads them from global routes, which the stored guides gave for only part of
+       each net's pins). What it repairs does not survive the routing after it (C-27).
    * - C-21
      - Global placement at 5 threads stopped with DPL-0017: the fence clamp left a port register on
        its strip's corner, off the site grid in the row that the SRAM halo cuts.
@@ -496,14 +499,21 @@ Further findings came from the sixth pass.
        Of the seventh pass's 712 failing setup endpoints, 685 carried more delay in hold buffers
        than they missed by.
      - The partition's repair stages estimate with the route stage's 10% (flow/grt.tcl).
-     - See 2026-12-26-eighth-pass.
+     - Closed. Hold at the first global route read -8.1 ps (was -109.7), the second repair stage
+       took 351 s (was 2,540) and left 35,458 cells (was 41,123), and the routed partition read
+       -39.3 ps and -4.1 ps on its extracted parasitics (was -155.4 and -14.3), commit b6ecc5a
+       (2026-12-26-eighth-pass).
    * - C-25
      - Two clock misses of the seventh pass sat on long leaves: the bypass registers' leaf spans
        53 um (68.2 ps of clock slew at TT), and xbar_out_valid stands 42 um from its leaf buffer
        (57.4 ps after the port registers' mean at SS).
      - A leaf whose sinks span more than 50 um hands its far half to a second buffer on the same
-       parent net, as at the top (flow/pse_partition/clock.tcl).
-     - See 2026-12-26-eighth-pass.
+       parent net, as at the top (flow/pse_partition/clock.tcl). The gated branches came 30 to 45
+       ps before the free registers, which set the port registers' mean apart from the free ones;
+       the tree stage pads a gated branch ahead of its gate until it is within 12 ps (commit
+       4f830bb).
+     - Clock slew passes at b6ecc5a's sign-off; xbar_out_valid still stood 55.1 ps from the mean
+       there. The padded tree's sign-off is in 2026-12-26-eighth-pass.
    * - C-26
      - The two-cycle split read is not safe at depth 8 as written. HELD_LIMIT (depth - 4) covers
        two read cycles after the decision, but a split issue reads at I+1 and I+2, so
@@ -511,3 +521,11 @@ Further findings came from the sixth pass.
      - None in the frozen RTL. The case cannot arise today only because no split pair shares a
        bank (all pairs checked, C-13).
      - Listed as a weakness. A change of the bank hash or of the split pairs must revisit it.
+   * - C-27
+     - The post-route repair reaches its targets on the extracted parasitics, then routes every
+       wire again, the clock's too. That routing moved the worst slack by 23 to 57 ps of setup and
+       15 to 30 ps of hold, mostly at the SRAMs' inputs, in three runs.
+     - Margins of 20 ps (setup) and 15 ps (hold) for repair in the stage added 4,000 cells and
+       left -26.1 ps and -6.3 ps (commit 4f830bb).
+     - Open. Next: keep the untouched nets' wires, extracted in a session of their own as in the
+       kit-update ECO, and route only what repair changed.

@@ -75,6 +75,21 @@ top         placed     535727d      -6.0      -10        3.9        0.0848     n
 top         clock tree 535727d      -84.9     -1,118     7.4        --         not run   --    --           2026-12-25-seventh-pass
 top         grt        535727d      -160.7    -25,075    -44.3      --         not run   --    --           2026-12-25-seventh-pass
 top         repair2    535727d      0.2       0          -19.7      --         not run   --    --           2026-12-25-seventh-pass (RSZ-0064, 48,885 cells)
+top         routed     trial        --        --         --         --         480       --    --           2026-12-26-eighth-pass (535727d repaired database; stopped after 14 iterations, 140 min)
+partition   clock tree b6ecc5a (8)  -16.7     -448       3.2        --         not run   3.0%  4,727 um2    2026-12-26-eighth-pass
+partition   grt        b6ecc5a (8)  -57.6     -18,064    -8.1       --         not run   3.0%  4,727 um2    2026-12-26-eighth-pass (10% layer adjustment)
+partition   repair2    b6ecc5a (8)  0.0       0          15.0       --         not run   3.6%  4,797 um2    2026-12-26-eighth-pass (35,458 cells)
+partition   routed     b6ecc5a (8)  -39.3     -879       -4.1       --         0         3.6%  4,797 um2    2026-12-26-eighth-pass (extracted)
+partition   eco        b6ecc5a (8)  -57.4     -2,055     0.7        --         0         3.6%  4,810 um2    2026-12-26-eighth-pass (post-route repair through)
+partition   sign-off   b6ecc5a (8)  -57.4     -2,055     0.7        --         0         3.6%  4,810 um2    2026-12-26-eighth-pass (OPEN: slack, clocks)
+partition   clock tree 4f830bb (8)  -17.1     -491       3.2        --         not run   2.8%  4,662 um2    2026-12-26-eighth-pass (gated branches padded)
+partition   grt        4f830bb (8)  -59.1     -16,043    -20.0      --         not run   2.8%  4,662 um2    2026-12-26-eighth-pass
+partition   repair2    4f830bb (8)  0.1       0          15.0       --         not run   3.6%  4,724 um2    2026-12-26-eighth-pass (34,435 cells)
+partition   routed     4f830bb (8)  -41.4     -3,951     -15.0      --         0         3.6%  4,724 um2    2026-12-26-eighth-pass (extracted)
+partition   eco        trial        -22.5     -373       -15.1      --         0         3.8%  4,760 um2    2026-12-26-eighth-pass (4f830bb's tree, b6ecc5a's eco stage)
+partition   eco        4f830bb (8)  -26.1     -421       -6.3       --         0         4.1%  5,056 um2    2026-12-26-eighth-pass (repair margins, 38,937 cells)
+top         placed     a671f9b      -3.5      -8         3.9        0.0861     not run   3.6%  6,463 um2    2026-12-26-eighth-pass (density 0.45, views of the b6ecc5a partition)
+top         repair2    a671f9b      0.3       0          10.0       --         not run   4.5%  7,622 um2    2026-12-26-eighth-pass (49,286 cells)
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
 
 Hold figures of placed rows are before the clock tree and before hold repair. Sign-off rows give the

@@ -13,32 +13,32 @@ from `build/pse/6_final.odb`. The partitions' pins face the spine, which holds a
 
 ![Routed partition: SRAM columns (green), logic (blue) and flops (orange), pins on the north edge](doc/images/pse_partition_routed.png)
 
-The partition above is the one rebuilt in the seventh pass (171.8 x 141.8 um core, commit 8379524).
+The partition above is the one rebuilt in the eighth pass (171.8 x 141.8 um core, commit 4f830bb).
 
 **Status: not signed off.** Neither level has a SIGNOFF PASS, and release 1.0 has not been made.
 
-The seventh pass (runs/2026-12-25-seventh-pass.rst) rebuilt the partition with its coefficient
-registered as Booth digits, extra M5 supply pairs at the pin-side row ends and a corrected fence
-clamp, and ran its whole sign-off (commit 9217899). IR drop now passes (0.400% against 0.6%), and
-the RTL check passes with the clock gate modelled as a latch (commit 93e8326). The post-route repair
-stage stopped on this build with a tool error (RSZ-0074, five workarounds tried), so the signed-off
-database is the routed one without it: setup -155.4 ps at SS on the write data into the banks, hold
--14.3 ps at FF, one port register 57.4 ps off the mean and four clock pins at 68.2 ps stay open.
-Bench, coverage, mutants, gate-level runs, equivalence, DRC, LVS and routing pass. The sixth pass's
-partition (commit 814f826, with post-route repair) had read -34.0 ps. The kit-update ECO of the
-rebuilt partition ran through, with its own repair: no banned cell, 99.85% of frozen instances
-unmoved, IR 0.400%, setup -52.0 ps and the same two clock misses (sign-off at c2c5ec5).
+The eighth pass (runs/2026-12-26-eighth-pass.rst) traced the partition's setup misses to hold
+buffers: its repair stages estimated global routes with 25% of each layer held back, where the route
+stage holds back 10%, so the clock tree's upper nets were estimated round the SRAM columns, hold read
+-115 ps where the routed clock needed none, and repair padded paths that then missed setup. With the
+route stage's 10% (commit b6ecc5a) the routed partition reads -39.3 ps and -4.1 ps (was -155.4 and
+-14.3), with 35,458 cells in place of 41,123. The post-route repair stage runs through again
+(RSZ-0074 is gone), long clock leaves are split, and the tree pads its gated branches to the free
+registers (commit 4f830bb). At that commit the partition's sign-off passes its clock checks (port
+skew and clock slew) for the first time, and its IR drop stays at 0.400%. Setup (-26.1 ps on 47 endpoints), hold
+(-6.3 ps on 3) and slew (5 pins 10 ps over) stay open: the post-route repair meets its targets on
+the extracted parasitics, and the routing after it, which routes every wire again, moves them back
+(design review C-27). The bench now catches the two mutants that had survived into the draws (C-22,
+C-23), and the remaining survivors are argued equivalent there.
 
 The top was last routed and signed off on the database of commit fd6e787 (fourth pass), and its
-rows below come from there. The rebuilt top of the sixth pass (commit 814f826) reached its second
-repair stage at 0.0 ps, but its detailed routing does not converge: a trial left 1,477 markers after
-12 iterations of growing length and was stopped at 98 minutes. The causes found are the hold buffers
-on the west edge's inputs (1,456 of 5,807) and the eigenvalue tables' logic packed to 80-94%; the
-top's hold repair now uses delay cells (4,047 hold cells on a trial), and the port registers' clock
-and that density are the next work. Rebuilt on the new partition's views (commit 535727d), the top
-reached its second repair stage at +0.2 ps of setup and -19.7 ps of hold at FF with 48,885 cells, and
-the partitions' clock pins still come 112 to 208 ps after their due time; it was not routed. The top has no sign-off, flat timing, IR sum or kit-update ECO on
-a database newer than fd6e787, and the rebuilt partition's kit-update ECO is listed below.
+rows below come from there. A routing trial on the seventh pass's top fell to 480 markers in 14
+iterations (140 minutes) and was stopped; the crowding sat in the register port, the potential port
+and the eigenvalue tables. Rebuilt with a placement density of 0.45 on the views of the b6ecc5a
+partition (commit a671f9b), the top met its second repair stage (+0.3 ps, +10.0 ps, 49,286 cells)
+with the potential port's and tables' densest bins down to 62-66%; the register port's bins stay
+at 96-100%. Its route stage had not finished when this pass ended, so it has no routed figures. The top has no sign-off, flat timing, IR sum or kit-update ECO on
+a database newer than fd6e787, and the kit-update ECO was not run on the eighth pass's partition.
 
 ## Targets and measured results
 
@@ -48,7 +48,7 @@ a database newer than fd6e787, and the rebuilt partition's kit-update ECO is lis
 | bit-exact potentials against the model | every word | 8 of 8 runs pass | met | `signoff --only lock,design,bench`, 95e0648 |
 | model against double precision | 0.1% of the largest potential | 0.059% worst of six cases | met | `pytest model/tests`, 9600def |
 | coverage, lines / branches | 90% / 90% | top 96.9% / 91.4%; partition 99.2% / 96.2% (24 never-addressed twiddle points excluded with their reason) | met | `signoff --only coverage`, partition 8d3938e, top bba0f04 (in CI since 8d3938e) |
-| mutants, all / control | 26 of 30, 14 of 20 | top: pass, with two survivors in the draw of 367e396 (u_addr_gen.fire in control, and in all a Booth-digit term of partition 6's w_real, listed under C-22 in the design review); partition 26 of 30 and 16 of 20 on the rebuilt partition's run (survivors under C-23) | met (survivors C-22, C-23 without better tests yet) | `signoff --only mutants` in `make ci` at 367e396; partition in the sign-off run at 9217899 |
+| mutants, all / control | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with the bench of 90294df, whose full-rate solve length and sin_tables case catch the self_point survivor and the Booth digit-7 survivor; the remaining partition survivors are argued equivalent (design review C-23). Top: pass in the draw of 367e396, where the digit-7 survivor (C-22) now has its case; the top's draw was not repeated with the new bench outside CI | met | partition in the sign-off run at 4f830bb; top `signoff --only mutants` in `make ci` |
 | partition cells at first synthesis | about 26,000 | 28,708 at depth 8 with the split read path and the Booth-digit registers (31,422 before them) | nearest depth chosen at 48c43be | `make synth-partition`, 0932124 |
 | top's own cells | about 18,000 | 33,115 with the flow's mapping (buffers, scan and the 512-bit pass-through), 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` size check, RTL of ea95281 (fd6e787 database) |
 | partition utilization at start | 52% | 52.7% of the fixed 171.8 x 141.8 um core (global placement report) | met (52 +- 1.5) | `make gpl-partition` at 8379524 |
@@ -56,13 +56,13 @@ a database newer than fd6e787, and the rebuilt partition's kit-update ECO is lis
 | placed setup slack at SS, partition | no worse than -47 ps | +0.1 ps (TNS 0) | met | `make place-partition`, 8379524 |
 | placed setup slack at SS, top | no worse than -47 ps | -6.3 ps (TNS -19 ps) with the routed partition's views | met | `make place-top` at 814f826 (partition built at 44dd98f); runs/2026-12-25-sixth-pass.rst |
 | scan chains | 4 per partition, 16 at the top, within 10% | partition 875 each (rebuilt at 8379524); top clk chains 2,370 to 2,614 (9.3% of the longest), each opening with the partition chains that the RTL names, and one reg_clk chain of all 71 reg_clk flops | met | `scripts/check_floorplan.py` on the globally placed databases, partition 44dd98f, top 814f826 |
-| partition routed, setup / hold | 0 / 0 | -155.4 ps at SS (712 of 7,871 endpoints, the write data into the banks) with no post-route repair, which stopped with RSZ-0074 / -14.3 ps at FF (5 endpoints). The sixth pass, with post-route repair, read -34.0 ps and +14.1 ps | open | `signoff run signoff/pse_partition.toml --record` at 9217899 on the partition rebuilt at 8379524 (final database from the routed one); runs/2026-12-25-seventh-pass.rst |
-| partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | port skew 57.4 ps at SS on 1 of 201 port registers (xbar_out_valid); clock slew 68.2 ps on 4 of 3,500 pins; registers 228.1 to 433.6 ps at SS (own report) | open | same run; `scripts/clock_report.py` |
-| partition power, IR drop | IR at most 0.6% (the partition's share) | 88.6 mW, 0.400% VDD and 0.402% VSS (0.845% and 0.683% in the sixth pass) | met | same run |
-| partition DRC, LVS, routing, RTL check | clean | DRC, LVS, routing (0 router markers), slew and capacitance pass; the RTL check passes all six items with the latch model of the clock gate | met | same run |
+| partition routed, setup / hold | 0 / 0 | -26.1 ps at SS (47 of 7,871 endpoints, in_index into the conflict buffer's entries) / -6.3 ps at FF (3 endpoints, the butterfly into g_bank[5] wd_in); the post-route repair reached +0.1 and +15 ps before the routing after it (C-27). Seventh pass: -155.4 / -14.3 ps | open | `signoff run signoff/pse_partition.toml --record` at 4f830bb; runs/2026-12-26-eighth-pass.rst |
+| partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | both pass (gated branches padded to the free registers, long leaves split); registers 219.9 to 427.1 ps at SS, the SRAM clocks the extremes (own report) | met | same run; `scripts/clock_report.py` |
+| partition power, IR drop | IR at most 0.6% (the partition's share) | 88.2 mW, 0.400% VDD and 0.401% VSS | met | `signoff run signoff/pse_partition.toml --record` at 4f830bb |
+| partition DRC, LVS, routing, RTL check | clean | DRC, LVS, routing (0 router markers), capacitance and the RTL check (six items) pass; 5 pins over the slew limit at SS by up to 10 ps (electrical) | open (slew) | same run |
 | partition gate-level runs | every run from every start | both netlists pass every run | met | same run |
-| SLVT share | at most 25% | partition 7.2% (2,964 of 41,123 cells), top 1.1% (routed) | met | `scripts/slvt_share.py` on the partition rebuilt at 8379524 and the top of fd6e787 |
-| scan shift through every chain | every chain | partition 4 of 4 (routed, rebuilt at 8379524); top 16 of 16 on the routed top of fd6e787 and on the rebuilt top's repaired database (5_2_repair2, commit 814f826, with the routed partition) | met | `scripts/scan_shift_sim.py`; runs/2026-12-25-sixth-pass.rst |
+| SLVT share | at most 25% | partition 4.1% (1,607 of 38,937 cells), top 1.1% (routed, fd6e787) | met | `scripts/slvt_share.py` on the partition of 4f830bb and the top of fd6e787 |
+| scan shift through every chain | every chain | partition 4 of 4 (routed, 4f830bb); top 16 of 16 on the routed top of fd6e787 and on the rebuilt top's repaired database (5_2_repair2, commit 814f826, with the routed partition) | met | `scripts/scan_shift_sim.py`; runs/2026-12-25-sixth-pass.rst, runs/2026-12-26-eighth-pass.rst |
 | top DRC, LVS, routing, gate-level runs | clean, every run | DRC (563 windows, 76 minutes), LVS, routing and every gate-level run pass; 190 pins over the slew limit (worst 1.64 ns) | open (slew) | `signoff run signoff/pse.toml --record` on the database of fd6e787; runs/2026-12-24-fourth-pass.rst |
 | four-state outputs after reset | no unknown control output | all known in 441 cycles | met | `scripts/four_state_sim.sh`, 5404eec (RTL of ea95281) |
 | top routed, setup / hold | 0 / 0 | -191.6 ps at SS in mission mode (197 endpoints: scan ports in mission mode, the register port's read multiplexer, pot_ready); hold met in mission mode, -13.3 ps in shift mode (2 endpoints) | open | `signoff run signoff/pse.toml --record` on the database of fd6e787; runs/2026-12-24-fourth-pass.rst |
@@ -119,10 +119,9 @@ on a fresh machine and calls it. On a clean clone of commit 367e396 with an empt
     make signoff            # all of the above, signoff at both levels and their ECOs, then the project's own checks,
                             # side by side where one doesn't wait on another (SIGNOFF_JOBS, SIGNOFF_CORES)
 
-On the partition of the seventh pass the post-route repair stage (`make eco-partition`) stops with
-RSZ-0074, and its final database was made with `make final-partition final_from_partition=route
-final_stage_partition=5_2_route`, which skips that stage. Every target that needs the partition's
-final database (`make signoff` too) needs the same two settings until that stage runs through.
+The partition's post-route repair stage (`make eco-partition`) runs through since commit b6ecc5a,
+so no target needs the settings that skipped it in the seventh pass. The top's has not been run on
+that version of the stage yet.
 
 Each stage repeats only when the content of its inputs changed. `NUM_THREADS` (default 4) pins the
 thread count. `make place-top VIEW_STAGE=5_place` starts the top from the placed partition's views.
