@@ -463,7 +463,9 @@ Further findings came from the sixth pass.
        other runs keep. The model's tests hold both the digit coverage and the stored files.
      - Closed. On a scratch copy with the mutant in partition 6 the stalls run fails with
        "sin_tables: 2048 potential beats (16384 words) differ from the model", and every run
-       passes without it (bench 16.8 s in all, 15.0 s before).
+       passes without it (bench 16.8 s in all, 15.0 s before). The top's draw in CI on a clean
+       clone of 7291b1e catches 30 of 30 and 19 of 20, the one survivor being u_addr_gen.fire
+       (C-13).
    * - C-23
      - The rebuilt partition's own draw (sign-off run at 9217899) caught 26 of 30 and 16 of 20.
        Survivors: the conflict buffer's entry address match (wr0_match) and entry_data write

@@ -48,7 +48,7 @@ a database newer than fd6e787, and the kit-update ECO was not run on the eighth 
 | bit-exact potentials against the model | every word | 8 of 8 runs pass | met | `signoff --only lock,design,bench`, 95e0648 |
 | model against double precision | 0.1% of the largest potential | 0.059% worst of six cases | met | `pytest model/tests`, 9600def |
 | coverage, lines / branches | 90% / 90% | top 96.9% / 91.4%; partition 99.2% / 96.2% (24 never-addressed twiddle points excluded with their reason) | met | `signoff --only coverage`, partition 8d3938e, top bba0f04 (in CI since 8d3938e) |
-| mutants, all / control | 26 of 30, 14 of 20 | partition 26 of 30 and 17 of 20 with the bench of 90294df, whose full-rate solve length and sin_tables case catch the self_point survivor and the Booth digit-7 survivor; the remaining partition survivors are argued equivalent (design review C-23). Top: pass in the draw of 367e396, where the digit-7 survivor (C-22) now has its case; the top's draw was not repeated with the new bench outside CI | met | partition in the sign-off run at 4f830bb; top `signoff --only mutants` in `make ci` |
+| mutants, all / control | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20 (the survivor u_addr_gen.fire, argued equivalent under C-13); partition 26 of 30 and 17 of 20. The bench of 90294df, with its full-rate solve length and the sin_tables case, catches the self_point survivor and the Booth digit-7 survivor (C-22); the partition's remaining survivors are argued equivalent (C-23) | met | top `signoff --only mutants` in `make ci` on a clean clone of 7291b1e; partition in the sign-off run at 4f830bb |
 | partition cells at first synthesis | about 26,000 | 28,708 at depth 8 with the split read path and the Booth-digit registers (31,422 before them) | nearest depth chosen at 48c43be | `make synth-partition`, 0932124 |
 | top's own cells | about 18,000 | 33,115 with the flow's mapping (buffers, scan and the 512-bit pass-through), 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` size check, RTL of ea95281 (fd6e787 database) |
 | partition utilization at start | 52% | 52.7% of the fixed 171.8 x 141.8 um core (global placement report) | met (52 +- 1.5) | `make gpl-partition` at 8379524 |
@@ -104,8 +104,8 @@ partition and `--only lock,design,bench,coverage,mutants` at the top; the confli
 at depths 8, 16 and 32; the model's tests; the partition flow through global placement followed by
 `signoff run --early` on its database, `scripts/check_floorplan.py` and `scripts/slvt_share.py`; and
 the top's synthesis followed by `signoff run --early` on its netlist. `.ci/run` installs what it needs
-on a fresh machine and calls it. On a clean clone of commit 367e396 with an empty HOME it passed in
-9.9 minutes (the top's mutants, 579 s, are the longest part).
+on a fresh machine and calls it. On a clean clone of commit 7291b1e with an empty HOME it passed in
+9.5 minutes (the top's mutants, 558 s, are the longest part).
 
 ## Flow
 
