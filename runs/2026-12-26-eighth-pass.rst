@@ -117,6 +117,19 @@ The top's cells cover about a tenth of the free area, so global placement now ai
 and crashed it (signal 11 in dpl::PlacementDRC::checkPadding, also when set after the database
 was read), so there is none.
 
+The top was then rebuilt at that density on the views of the b6ecc5a partition (commit a671f9b,
+``NUM_THREADS=8``). Its second repair stage met setup and hold (+0.3 ps, +10.0 ps, 49,286 cells),
+the potential port's and the tables' densest bins came down to 62% and 66%, and the register port's
+two bins stayed at 96% and 100%. The route stage then routed with **0 markers in 43 minutes**
+(2,561 s), where the trials had not finished in 98 and 140 minutes. Its report reads -135.0 ps and
+-7.2 ps on global-route parasitics. The routed database extracted outside the flow (the route
+stage's own rules, one session) reads -111.2 ps at SS (TNS -27.8 ns: the reciprocal unit, the
+crossbar's destination words, the register port's read data) and -8.7 ps at FF, which is for the
+post-route repair stage; that stage was not run on it, since the partition changed after it.
+
+The top was started once more from its floorplan on the 4f830bb partition's views
+(``make final-top NUM_THREADS=9``), which did not finish within this pass.
+
 Gated branches padded, and margins for the post-route routing
 -------------------------------------------------------------
 
@@ -192,6 +205,30 @@ of them (the conflict buffer's address survivors) from an instrumented simulatio
 Not run
 -------
 
-The kit-update ECO on the 4f830bb partition was started at the end of the pass; its sign-off, the
-top's detailed routing on the density-0.45 placement, flat timing and the IR sum were not finished
-in this pass.
+Kit-update ECO of the 4f830bb partition
+---------------------------------------
+
+``make kit-eco-partition NUM_THREADS=5`` (scratch checkout of 4f830bb) swapped the banned cells,
+repaired against the updated kit and routed again with 0 markers. From the stage's report:
+
+============================== ================================================
+figure                         value
+============================== ================================================
+banned cells after the swap    0
+frozen instances unmoved       99.91% (4 moved, 88 fill cells removed, 153 resized)
+frozen cells unmoved, no fill  99.99%
+setup at SS, before / after    -40.0 ps / -37.6 ps
+hold at FF, after              +13.5 ps
+butterfly multiplier at SS     +13.2 ps before repair, +12.0 ps after
+============================== ================================================
+
+Its sign-off (``signoff run signoff/pse_partition_eco.toml --record -j 5``) passes the frozen
+check, electrical, clocks, IR, power, routing, LVS, equivalence and gate-level runs; setup stays
+open at -37.6 ps on 154 endpoints (into the conflict buffer's entries, as in the frozen partition
+with the added capacitance).
+
+Not run
+-------
+
+Flat timing, the IR sum and the top's sign-off need a top routed on the current partition; its
+rebuild was still running when the pass ended.

@@ -90,6 +90,8 @@ partition   eco        trial        -22.5     -373       -15.1      --         0
 partition   eco        4f830bb (8)  -26.1     -421       -6.3       --         0         4.1%  5,056 um2    2026-12-26-eighth-pass (repair margins, 38,937 cells)
 top         placed     a671f9b      -3.5      -8         3.9        0.0861     not run   3.6%  6,463 um2    2026-12-26-eighth-pass (density 0.45, views of the b6ecc5a partition)
 top         repair2    a671f9b      0.3       0          10.0       --         not run   4.5%  7,622 um2    2026-12-26-eighth-pass (49,286 cells)
+top         routed     a671f9b      -135.0    -20,327    -7.2       --         0         4.5%  7,622 um2    2026-12-26-eighth-pass (43 min; extracted outside the flow -111.2 / -8.7)
+partition   kit ECO    4f830bb (8)  -37.6     -1,449     13.5       --         0         --    --           2026-12-26-eighth-pass (99.91% unmoved, no banned cell)
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
 
 Hold figures of placed rows are before the clock tree and before hold repair. Sign-off rows give the

@@ -37,8 +37,11 @@ iterations (140 minutes) and was stopped; the crowding sat in the register port,
 and the eigenvalue tables. Rebuilt with a placement density of 0.45 on the views of the b6ecc5a
 partition (commit a671f9b), the top met its second repair stage (+0.3 ps, +10.0 ps, 49,286 cells)
 with the potential port's and tables' densest bins down to 62-66%; the register port's bins stay
-at 96-100%. Its route stage had not finished when this pass ended, so it has no routed figures. The top has no sign-off, flat timing, IR sum or kit-update ECO on
-a database newer than fd6e787, and the kit-update ECO was not run on the eighth pass's partition.
+at 96-100%. It then routed with 0 markers in 43 minutes (the trials had not finished in 98 and 140),
+and reads -111.2 ps and -8.7 ps on its extracted wires before any post-route repair. A rebuild on
+the 4f830bb partition's views was still running when the pass ended. The top has no sign-off, flat timing, IR sum or kit-update ECO on
+a database newer than fd6e787. The kit-update ECO of the 4f830bb partition has no banned cell, 99.91%
+of frozen instances unmoved and setup -37.6 ps, hold +13.5 ps, the multiplier +12.0 ps.
 
 ## Targets and measured results
 
@@ -69,10 +72,10 @@ a database newer than fd6e787, and the kit-update ECO was not run on the eighth 
 | top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 120.1 ps (1,317 of 1,577 port registers); 81.1 ps on 3 pins; partition pins 210.7 to 347.9 ps against registers 210.7 to 645.5 ps (own report) | open | same run; `scripts/clock_report.py` |
 | top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 2.99% VDD, 2.94% VSS (15.2% and 7.7% at 3f23654); 3.455% added | open | same run; `scripts/ir_flat_sum.py` |
 | flat timing, all eight partitions | 0 | func setup -232.4 ps at SS (the partitions' read path of 423c076), +76.1 ps at FF; hold -13.0 ps at FF (four pot_data output ports); shift met; both scan_in cuts' proofs hold (0 misses in func) | open | `scripts/flat_timing.sh` with the SDC of 3573547 on the sign-off runs of fd6e787 (top) and 423c076 (partition) |
-| kit-update ECO: banned cells | none in any netlist | 0 in the rebuilt partition's ECO (62 INVx1 SLVT swapped; 0 of 106,779 cells) and in the top ECO of fd6e787 (39 swapped), partitions counted inside the top | met | `make kit-eco-partition` on the partition rebuilt at 8379524, `scripts/banned_cells.py`; top: `make kit-eco-top` on fd6e787 with the fifth pass's partition ECO, flow of 9dd1794 |
-| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.85% by sign-off (60 moved, 595 fill cells removed); top 99.98% of cells, fill aside (13 moved, fd6e787) | met (top: the stage's own count; its sign-off run not made) | `signoff run signoff/pse_partition_eco.toml --record` at c2c5ec5; the top ECO's stage report |
-| kit-update ECO: partition setup / hold | 0 / 0 | -52.0 ps at SS (260 endpoints, the write data into the banks) / +13.7 ps at FF; the frozen database without post-route repair read -155.4 ps, and the ECO's repair took it there. The butterfly multiplier -103.6 ps before repair and -20.3 ps after it (ECO stage, on its own parasitics) | open (setup) | same run; the ECO stage's report |
-| kit-update ECO: partition IR, clocks | IR at most 0.6%; port skew 46.9 ps, clock slew 60 ps | IR 0.400% / 0.402%; port skew 56.8 ps on xbar_out_valid, clock slew 68.3 ps on 4 pins | IR met, clocks open | same run |
+| kit-update ECO: banned cells | none in any netlist | 0 in the ECO of the 4f830bb partition (37 INVx1 SLVT swapped) and in the top ECO of fd6e787 (39 swapped), partitions counted inside the top | met (partition by the stage's count and sign-off; `scripts/banned_cells.py` last ran with the fd6e787 top) | `make kit-eco-partition` at 4f830bb; top: `make kit-eco-top` on fd6e787 with the fifth pass's partition ECO, flow of 9dd1794 |
+| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.91% (4 moved, 88 fill cells removed; 99.99% without fill), frozen check passes in sign-off; top 99.98% of cells, fill aside (13 moved, fd6e787) | met (top: the stage's own count; its sign-off run not made) | `signoff run signoff/pse_partition_eco.toml --record` at 4f830bb; the top ECO's stage report |
+| kit-update ECO: partition setup / hold | 0 / 0 | -37.6 ps at SS (154 endpoints, into the conflict buffer's entries; -40.0 ps before the ECO's repair) / +13.5 ps at FF. The butterfly multiplier keeps +13.2 ps before repair and +12.0 ps after it (ECO stage, on its own parasitics) | open (setup) | same run; the ECO stage's report |
+| kit-update ECO: partition IR, clocks | IR at most 0.6%; port skew 46.9 ps, clock slew 60 ps | IR passes; port skew and clock slew pass | met | same run |
 
 ## Layout of the repository
 
