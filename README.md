@@ -73,9 +73,9 @@ of frozen instances unmoved and setup -37.6 ps, hold +13.5 ps, the multiplier +1
 | top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 2.99% VDD, 2.94% VSS (15.2% and 7.7% at 3f23654); 3.455% added | open | same run; `scripts/ir_flat_sum.py` |
 | flat timing, all eight partitions | 0 | func setup -232.4 ps at SS (the partitions' read path of 423c076), +76.1 ps at FF; hold -13.0 ps at FF (four pot_data output ports); shift met; both scan_in cuts' proofs hold (0 misses in func) | open | `scripts/flat_timing.sh` with the SDC of 3573547 on the sign-off runs of fd6e787 (top) and 423c076 (partition) |
 | kit-update ECO: banned cells | none in any netlist | 0 in the ECO of the 4f830bb partition (37 INVx1 SLVT swapped) and in the top ECO of fd6e787 (39 swapped), partitions counted inside the top | met (partition by the stage's count and sign-off; `scripts/banned_cells.py` last ran with the fd6e787 top) | `make kit-eco-partition` at 4f830bb; top: `make kit-eco-top` on fd6e787 with the fifth pass's partition ECO, flow of 9dd1794 |
-| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.91% (4 moved, 88 fill cells removed; 99.99% without fill), frozen check passes in sign-off; top 99.98% of cells, fill aside (13 moved, fd6e787) | met (top: the stage's own count; its sign-off run not made) | `signoff run signoff/pse_partition_eco.toml --record` at 4f830bb; the top ECO's stage report |
+| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.99% by sign-off's goal (the stage counts 99.91% with fill: 4 moved, 88 fill cells removed); top 99.98% of cells, fill aside (13 moved, fd6e787) | met (top: the stage's own count; its sign-off run not made) | `signoff run signoff/pse_partition_eco.toml --record` at 4f830bb; the top ECO's stage report |
 | kit-update ECO: partition setup / hold | 0 / 0 | -37.6 ps at SS (154 endpoints, into the conflict buffer's entries; -40.0 ps before the ECO's repair) / +13.5 ps at FF. The butterfly multiplier keeps +13.2 ps before repair and +12.0 ps after it (ECO stage, on its own parasitics) | open (setup) | same run; the ECO stage's report |
-| kit-update ECO: partition IR, clocks | IR at most 0.6%; port skew 46.9 ps, clock slew 60 ps | IR passes; port skew and clock slew pass | met | same run |
+| kit-update ECO: partition IR, clocks | IR at most 0.6%; port skew 46.9 ps, clock slew 60 ps | IR 0.400% VDD, 0.402% VSS; port skew and clock slew pass | met | same run |
 
 ## Layout of the repository
 
