@@ -31,7 +31,7 @@ the extracted parasitics, and the routing after it, which routes every wire agai
 (design review C-27). The bench now catches the two mutants that had survived into the draws (C-22,
 C-23), and the remaining survivors are argued equivalent there.
 
-The top was last routed and signed off on the database of commit fd6e787 (fourth pass), and its
+The top was last signed off on the database of commit fd6e787 (fourth pass), and its
 rows below come from there. A routing trial on the seventh pass's top fell to 480 markers in 14
 iterations (140 minutes) and was stopped; the crowding sat in the register port, the potential port
 and the eigenvalue tables. Rebuilt with a placement density of 0.45 on the views of the b6ecc5a
