@@ -57,7 +57,7 @@ of frozen instances unmoved and setup -37.6 ps, hold +13.5 ps, the multiplier +1
 | partition utilization at start | 52% | 52.7% of the fixed 171.8 x 141.8 um core (global placement report) | met (52 +- 1.5) | `make gpl-partition` at 8379524 |
 | outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,765 um2 | met | `signoff run` die_area_um2 (partition at 814f826 on its sixth-pass database; top fd6e787) |
 | placed setup slack at SS, partition | no worse than -47 ps | +0.1 ps (TNS 0) | met | `make place-partition`, 8379524 |
-| placed setup slack at SS, top | no worse than -47 ps | -6.3 ps (TNS -19 ps) with the routed partition's views | met | `make place-top` at 814f826 (partition built at 44dd98f); runs/2026-12-25-sixth-pass.rst |
+| placed setup slack at SS, top | no worse than -47 ps | -3.5 ps (TNS -8 ps) at placement density 0.45 on the views of the b6ecc5a partition | met | `make place-top` at a671f9b; runs/2026-12-26-eighth-pass.rst |
 | scan chains | 4 per partition, 16 at the top, within 10% | partition 875 each (rebuilt at 8379524); top clk chains 2,370 to 2,614 (9.3% of the longest), each opening with the partition chains that the RTL names, and one reg_clk chain of all 71 reg_clk flops | met | `scripts/check_floorplan.py` on the globally placed databases, partition 44dd98f, top 814f826 |
 | partition routed, setup / hold | 0 / 0 | -26.1 ps at SS (47 of 7,871 endpoints, in_index into the conflict buffer's entries) / -6.3 ps at FF (3 endpoints, the butterfly into g_bank[5] wd_in); the post-route repair reached +0.1 and +15 ps before the routing after it (C-27). Seventh pass: -155.4 / -14.3 ps | open | `signoff run signoff/pse_partition.toml --record` at 4f830bb; runs/2026-12-26-eighth-pass.rst |
 | partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | both pass (gated branches padded to the free registers, long leaves split); registers 219.9 to 427.1 ps at SS, the SRAM clocks the extremes (own report) | met | same run; `scripts/clock_report.py` |
