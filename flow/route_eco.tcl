@@ -2,7 +2,11 @@
 #
 # Each repair before routing ended at zero slack on global-route parasitics that detailed routing
 # did not keep (the long read-data wires took other detours). This stage reads the routed wires
-# themselves, repairs with the routed cells locked, and routes the whole partition again.
+# themselves and repairs with the routed cells locked. The global router takes the routed wires as
+# its usage and routes again only the nets that repair changed; every other net, the clock's
+# included, is routed again along its old route. An earlier form of this stage ran a fresh global
+# route of every net, which moved the worst slack by 23 to 57 ps of setup and 15 to 30 ps of hold
+# (design review C-27); the kit-update ECO, which routes as here, moved it by 2.4 ps.
 source flow/lib/flow.tcl
 source flow/lib/repair.tcl
 source flow/lib/eco.tcl
@@ -10,91 +14,112 @@ source flow/lib/eco.tcl
 set from [expr {[info exists ::env(FLOW_FROM)] ? $::env(FLOW_FROM) : "5_2_route"}]
 set to [expr {[info exists ::env(FLOW_TO)] ? $::env(FLOW_TO) : "5_3_eco"}]
 set ::clock_tree_built 1
-open_stage $from
 
-# Nets that repair creates or changes fall back to placement estimates; the rest read the
-# extracted SPEF, one corner at a time.
-define_process_corner -ext_model_index 0 X
-proc read_routed_parasitics {name} {
-  global build platform_dir
-  estimate_parasitics -placement
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/$name.spef
-  foreach corner $::loaded_corners {
-    read_spef -corner $corner $build/$name.spef
+# The routed database is extracted in a session of its own, so that this one keeps its wires as
+# routed: extraction reorders the wires and leaves zero-length pieces in them, on which the
+# detailed router later stops (as found in the kit-update ECO).
+set handle [open $build/${to}_extract.tcl w]
+puts $handle [join [list \
+  "# Written by flow/route_eco.tcl: extraction of $from in a session of its own" \
+  [list read_db $build/$from.odb] \
+  "define_process_corner -ext_model_index 0 X" \
+  [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules] \
+  [list write_spef $build/${from}_extracted.spef]] "\n"]
+close $handle
+exec openroad -no_init -exit $build/${to}_extract.tcl >@ stdout 2>@ stderr
+
+# Nets that repair creates or changes are estimated from placement; every other net reads the
+# extracted SPEF, one corner at a time. In the partition the estimate takes the resistance and
+# capacitance of M2, the lowest and most resistive signal layer, where the router takes most short
+# nets in its dense logic: on the platform's average (32 ohm/um) the partition's worst path of the
+# eighth pass, through the conflict buffer's 39-load select net (164 um routed, 98 um of it on
+# M3 and 39 um on M2), read +61.9 ps, against -26.1 ps on its routed wires (design review C-27).
+# The top's nets run long on the upper layers and keep the platform's average. Each read of the
+# constraints sources the platform's RC, so the estimate follows it each time.
+set estimate_layer [dict get {pse_partition M2 pse {}} $level]
+rename read_constraints read_flow_constraints
+proc read_constraints {sdc} {
+  read_flow_constraints $sdc
+  if {$::estimate_layer ne ""} {
+    set_wire_rc -signal -layer $::estimate_layer
   }
 }
-read_routed_parasitics ${from}_extracted
+open_stage $from
+estimate_parasitics -placement
+foreach corner $loaded_corners {
+  read_spef -corner $corner $build/${from}_extracted.spef
+}
 report_stage ${from}_extracted
 
-# The wires go once extracted, before repair. On a routed design repair_timing builds its buffer
-# trees from global routes, and the stored guides miss a pin on a quarter of the nets here
-# (RSZ-0074); without wires it uses Steiner trees, as before routing. The detailed router could not
-# reuse the wires anyway: it reads them back with breaks (checkConnectivity on 5,074 nets, then a
-# crash).
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# A fresh global route with the route stage's settings, which repair's changes then update
+# A net whose pins, cells or places differ after repair loses its wires before the global router
+# takes the changes. Vt flavours share a footprint, so a Vt swap leaves a net as it was.
+set before [net_signatures footprints]
 set route_adjustment [dict get {pse_partition 0.10 pse 0.25} $level]
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_iterations 30 -congestion_report_file $build/$to.congestion.rpt
-set before [net_signatures]
 global_route -start_incremental
 
+set block [ord::get_db_block]
 set frozen {}
 set frozen_masters [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend frozen $inst
+    lappend frozen [$inst getName]
     dict set frozen_masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 
-# The repair stages' sequence, on the routed parasitics, with margins for the routing that follows.
-# Every wire is routed again after repair, and in the eighth pass that moved the partition's worst
-# setup slack from +0.2 ps to -22.5 ps and its worst hold slack from +15.0 ps to -15.1 ps, both at
-# the SRAMs' inputs. Setup repair therefore aims 20 ps high and hold repair 15 ps higher than
-# before routing.
-set hold_margin [expr {$hold_margin + 15}]
+# The repair stages' sequence, on the routed parasitics. Setup repair aims 10 ps high for the
+# changed nets' estimates; hold keeps the level's margin, since the old routes are kept.
 rename repair_timing repair_timing_unmargined
 proc repair_timing {args} {
   if {"-setup" in $args} {
-    lappend args -setup_margin 20
+    lappend args -setup_margin 10
   }
   repair_timing_unmargined {*}$args
 }
 repair_sequence
 
-# Only new and resized cells move
-foreach inst $frozen {
-  if {[[$inst getMaster] getName] ne [dict get $frozen_masters [$inst getName]]} {
+# Only new and resized cells move. Repair may remove a locked buffer, so cells are kept by name.
+foreach name $frozen {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [dict get $frozen_masters $name]} {
     $inst setPlacementStatus PLACED
   }
 }
 detailed_placement
-foreach inst $frozen {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach name $frozen {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
 check_placement -verbose
 
-# Nets whose pins, cells or places changed
-set after [net_signatures]
+# Nets whose pins, cells or places changed lose their wires and are routed again
+set after [net_signatures footprints]
 set changed 0
 dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    incr changed
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
   }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
 }
 puts "eco_changed_nets $changed"
-
 global_route -end_incremental
+
+# With the untouched nets' wires kept, the router found no access point on a pin beside the new
+# cells (DRT-1231) at both levels in the kit-update ECO, so every net is routed again along its
+# global route, which for an untouched net follows its old wires.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 detailed_route -output_drc $build/$to.drc.rpt -droute_end_iter 64 -verbose 0
 set violations [detailed_route_num_drvs]
 
@@ -104,7 +129,12 @@ check_synchronizers
 check_constraints
 save_stage $to
 estimate_parasitics -placement
-read_routed_parasitics $to
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/$to.spef
+foreach corner $loaded_corners {
+  read_spef -corner $corner $build/$to.spef
+}
 report_stage $to [list "router_violations $violations" "eco_changed_nets $changed"]
 report_checks -corner slow -path_delay max -fields {slew cap fanout}
 report_checks -corner fast -path_delay min -fields {slew cap fanout}
