@@ -136,9 +136,10 @@ PARTITION_TYPICAL := $(PARTITION_VIEWS)/pse_partition_typical.lib
 FAKERAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
 # Both levels' final stages follow one round of post-route repair on extracted parasitics
-# (flow/route_eco.tcl); a second round gained 3 ps in the partition. At the top, the routed
-# database of commit c28d0f4 read 811 pins over the slew limit at sign-off, on high-fanout selects
-# and port wires whose routed length the repair stages had not seen.
+# (flow/route_eco.tcl). At the top, the routed database of commit c28d0f4 read 811 pins over the
+# slew limit at sign-off, on high-fanout selects and port wires whose routed length the repair
+# stages had not seen. A second round took the eighth pass's partition from -27.5 to -10.7 ps, but
+# on the ninth pass's partition, already at +4.0 ps, it stopped in rebuffering (RSZ-0074).
 final_from_partition := eco
 final_stage_partition := 5_3_eco
 final_from_top := eco

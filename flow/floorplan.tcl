@@ -5,6 +5,17 @@ read_views
 read_verilog $build/1_synth.v
 link_design $design
 
+# Synthesis maps every constant to one tie cell of each kind (hilomap -singleton). A level that
+# sets tie_separation gives each load a tie cell of its own, before the scan flops take the D nets
+# for their SI pins.
+if {[info exists tie_separation]} {
+  foreach cell [list $tie_low_cell $tie_high_cell] {
+    lassign $cell master port
+    set library [get_name [get_property [lindex [get_lib_cells */$master] 0] library]]
+    repair_tie_fanout -separation $tie_separation $library/$master/$port
+  }
+}
+
 # Scan flops
 # SDFH has only QN, like the DFFHQN that synthesis maps to, so CLK, D and QN carry over.
 # SI takes the D net until the chains are stitched, which keeps the function whatever scan_en is.

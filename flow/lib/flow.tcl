@@ -57,6 +57,11 @@ proc read_constraints {sdc} {
   }
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
+  # A level may bound the fanout of the nets that repair_design buffers (flow only, not in the SDC)
+  global max_fanout
+  if {[info exists max_fanout]} {
+    set_max_fanout $max_fanout [current_design]
+  }
   set srams [get_lib_cells -quiet */fakeram_*]
   if {[llength $srams] > 0} {
     set_timing_derate -cell_delay -early 0.90 $srams

@@ -94,6 +94,13 @@ set place_density 0.45
 # The scan and reset wires from the south pins cross a partition's height to the spine, so long
 # wires get repeaters at placement
 set max_wire_length 150
+# repair_design splits every signal net over 16 loads by location, as in the partition. Of the 64
+# pins over the slew limit at SS in the sign-off of the top of commit 18f95ce, 39 sat behind two
+# BUFx10 leaf nets of 40 and 63 loads.
+set max_fanout 16
+# Nine more sat on one tie cell's net, which reached 21 pins across the reciprocal unit (worst
+# 0.62 ns at its remainder registers' D pins), so each load gets a tie cell of its own
+set tie_separation 0
 set scan_chains 16
 set scan_stripe 10.0
 # The partitions' own chains join the top's chains of clk whole

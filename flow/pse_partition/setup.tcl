@@ -76,6 +76,12 @@ set clock_wire_layer M5
 
 # Placement
 set place_density 0.60
+# repair_design splits every signal net over 16 loads by location. The conflict buffer's entry
+# selects were leaf nets of 36 to 39 loads spread over 33 x 43 um: one routed 164 um long, read
+# 63.6 ps of wire delay and 195.6 ps of slew at its far pin, and post-route repair, estimating
+# its changed nets from placement, read the path +37.6 ps better than routing left it (design
+# review C-27). The clock tree's leaves are built by the tree builder, at 20 sinks at most.
+set max_fanout 16
 set scan_chains 4
 set scan_stripe 10.0
 
