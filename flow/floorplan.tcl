@@ -14,6 +14,19 @@ if {[info exists tie_separation]} {
     set library [get_name [get_property [lindex [get_lib_cells */$master] 0] library]]
     repair_tie_fanout -separation $tie_separation $library/$master/$port
   }
+  # Loads are not placed yet, so the new tie cells stand at their load pins' offsets within the
+  # unplaced masters (all at one point over the partitions at the top, where the power stage found
+  # them unconnected). Global placement places them instead.
+  set unplaced 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {($master eq [lindex $tie_low_cell 0] || $master eq [lindex $tie_high_cell 0])
+        && [$inst getPlacementStatus] ne "NONE"} {
+      $inst setPlacementStatus NONE
+      incr unplaced
+    }
+  }
+  puts "tie cells unplaced for global placement: $unplaced"
 }
 
 # Scan flops
