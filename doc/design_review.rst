@@ -529,5 +529,13 @@ Further findings came from the sixth pass.
        15 to 30 ps of hold, mostly at the SRAMs' inputs, in three runs.
      - Margins of 20 ps (setup) and 15 ps (hold) for repair in the stage added 4,000 cells and
        left -26.1 ps and -6.3 ps (commit 4f830bb).
-     - Open. Next: keep the untouched nets' wires, extracted in a session of their own as in the
-       kit-update ECO, and route only what repair changed.
+     - Two causes. The routing after repair routed every net afresh, the clock's too, and every
+       net that repair changed, a Vt swap's neighbours included, was estimated from placement:
+       the worst path's select net (39 loads over 33 x 43 um) routed 164 um long with 63.6 ps of
+       wire delay, and the estimate read that path +61.9 ps where routing left -26.1 ps. The
+       stage now keeps the wires as the global router's usage and routes every net again along
+       its old route (commit 18f95ce): on the 4f830bb partition hold went from -6.3 to +8.4 ps
+       and setup stayed at -27.5 ps, a second round -10.7 ps. Repair then bounds signal fanout at
+       16 (commit 38aacf5), so that no select net spans its whole register group: the rebuilt
+       partition reads -8.7 ps and +1.5 ps routed and +4.0 ps and +10.6 ps final, and its
+       sign-off passes slack and electrical (2026-12-26-ninth-pass). Closed.

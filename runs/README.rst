@@ -92,6 +92,22 @@ top         placed     a671f9b      -3.5      -8         3.9        0.0861     n
 top         repair2    a671f9b      0.3       0          10.0       --         not run   4.5%  7,622 um2    2026-12-26-eighth-pass (49,286 cells)
 top         routed     a671f9b      -135.0    -20,327    -7.2       --         0         4.5%  7,622 um2    2026-12-26-eighth-pass (43 min; extracted outside the flow -111.2 / -8.7)
 partition   kit ECO    4f830bb (8)  -37.6     -1,449     13.5       --         0         --    --           2026-12-26-eighth-pass (99.91% unmoved, no banned cell)
+partition   eco        trial        -27.5     -109       8.4        --         0         4.1%  4,762 um2    2026-12-26-ninth-pass (4f830bb's routed database, stage of 18f95ce)
+partition   eco2       trial        -10.7     -46        11.4       --         0         4.2%  4,766 um2    2026-12-26-ninth-pass (second round on the row above)
+top         routed     18f95ce      -85.2     -3,115     -0.4       --         0         1.7%  7,554 um2    2026-12-26-ninth-pass (4f830bb partition views; 2,018 s; extracted -74.5 / -3.4)
+top         eco        18f95ce      -15.2     -278       4.3        --         0         2.2%  7,621 um2    2026-12-26-ninth-pass (post-route repair along the old routes)
+top         sign-off   18f95ce      -15.2     -278       4.3        --         0         2.2%  7,621 um2    2026-12-26-ninth-pass (FAIL: stale pending rows; OPEN: slack, clocks, electrical, ir, levels)
+top         kit ECO    18f95ce      -51.7     -2,113     6.8        --         0         1.9%  --           2026-12-26-ninth-pass (99.98% of cells unmoved, no banned cell; sign-off not run)
+partition   placed     38aacf5 (8)  0.8       0          -12.6      0.0996     not run   1.6%  4,364 um2    2026-12-26-ninth-pass (fanout bound 16)
+partition   clock tree 38aacf5 (8)  -39.6     -1,885     -1.8       --         not run   2.2%  4,644 um2    2026-12-26-ninth-pass
+partition   grt        38aacf5 (8)  -70.2     -9,397     -16.8      --         not run   2.2%  4,644 um2    2026-12-26-ninth-pass
+partition   repair2    38aacf5 (8)  0.2       0          15.0       --         not run   3.1%  4,696 um2    2026-12-26-ninth-pass (34,720 cells)
+partition   routed     38aacf5 (8)  -8.7      -145       1.5        --         0         3.1%  4,696 um2    2026-12-26-ninth-pass (extracted)
+partition   eco        38aacf5 (8)  4.0       0          10.9       --         0         3.2%  4,710 um2    2026-12-26-ninth-pass (34,891 cells; second round stopped, RSZ-0074)
+partition   sign-off   72992e2 (8)  4.0       0          10.9       --         0         3.2%  4,710 um2    2026-12-26-ninth-pass (SIGNOFF PASS)
+partition   kit ECO    9e03d09 (8)  -7.9      -116       14.2       --         0         --    --           2026-12-26-ninth-pass (99.97% unmoved, no banned cell)
+top         placed     9e03d09      -0.4      0          3.1        0.0986     not run   0.9%  6,539 um2    2026-12-26-ninth-pass (ninth pass's partition views, fanout bound, tie cells)
+top         repair2    9e03d09      0.3       0          5.7        --         not run   1.9%  7,574 um2    2026-12-26-ninth-pass (50,381 cells)
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
 
 Hold figures of placed rows are before the clock tree and before hold repair. Sign-off rows give the

@@ -8,40 +8,38 @@ its Green's factor, transforms back and streams out 16,384 potentials in 35,136 
 
 ![Routed top: eight partitions (violet) in two rows, the spine's logic (blue) and flops (orange)](doc/images/pse_top_routed.png)
 
-The routed top above (729.2 x 373.4 um core, commit fd6e787) is drawn by `scripts/layout_picture.py`
-from `build/pse/6_final.odb`. The partitions' pins face the spine, which holds all of the top's logic.
+The routed top above (729.2 x 373.4 um core, commit 18f95ce, on the views of the eighth pass's
+partition) is drawn by `scripts/layout_picture.py` from `build/pse/6_final.odb`. The partitions' pins
+face the spine, which holds all of the top's logic.
 
 ![Routed partition: SRAM columns (green), logic (blue) and flops (orange), pins on the north edge](doc/images/pse_partition_routed.png)
 
-The partition above is the one rebuilt in the eighth pass (171.8 x 141.8 um core, commit 4f830bb).
+The partition above is the ninth pass's (171.8 x 141.8 um core, built with the flow of commit 38aacf5).
 
-**Status: not signed off.** Neither level has a SIGNOFF PASS, and release 1.0 has not been made.
+**Status: the partition is signed off; the top is not.** `signoff run signoff/pse_partition.toml
+--record` on the ninth pass's partition gives **SIGNOFF PASS** (28 checks, none open; commit 72992e2,
+runs/2026-12-26-ninth-pass.rst): setup +4.0 ps at SS, hold +10.9 ps at FF, port-register skew
+29.9 ps, clock slew 53.9 ps, IR 0.400%, 87.9 mW. The top has no SIGNOFF PASS, and release 1.0 has
+not been made.
 
-The eighth pass (runs/2026-12-26-eighth-pass.rst) traced the partition's setup misses to hold
-buffers: its repair stages estimated global routes with 25% of each layer held back, where the route
-stage holds back 10%, so the clock tree's upper nets were estimated round the SRAM columns, hold read
--115 ps where the routed clock needed none, and repair padded paths that then missed setup. With the
-route stage's 10% (commit b6ecc5a) the routed partition reads -39.3 ps and -4.1 ps (was -155.4 and
--14.3), with 35,458 cells in place of 41,123. The post-route repair stage runs through again
-(RSZ-0074 is gone), long clock leaves are split, and the tree pads its gated branches to the free
-registers (commit 4f830bb). At that commit the partition's sign-off passes its clock checks (port
-skew and clock slew) for the first time, and its IR drop stays at 0.400%. Setup (-26.1 ps on 47 endpoints), hold
-(-6.3 ps on 3) and slew (5 pins 10 ps over) stay open: the post-route repair meets its targets on
-the extracted parasitics, and the routing after it, which routes every wire again, moves them back
-(design review C-27). The bench now catches the two mutants that had survived into the draws (C-22,
-C-23), and the remaining survivors are argued equivalent there.
+The ninth pass found why the partition's post-route repair read its paths met and routing left
+them missed (design review C-27): the routing after repair routed every net afresh, and every net
+that repair changed was estimated from placement, while the worst paths ran through the conflict
+buffer's entry selects, leaf nets of 36 to 39 loads spread over their whole register group (one
+routed 164 um long with 195.6 ps of slew at its far pin, where the estimate read the path 88 ps
+better). The stage now keeps the routed wires and routes every net again along its old route
+(commit 18f95ce), and repair bounds signal fanout at 16 at both levels (commit 38aacf5). The
+rebuilt partition reads -8.7 ps and +1.5 ps routed and +4.0 ps and +10.6 ps final (was -26.1 and
+-6.3 ps), with 34,891 cells (was 38,937).
 
-The top was last signed off on the database of commit fd6e787 (fourth pass), and its
-rows below come from there. A routing trial on the seventh pass's top fell to 480 markers in 14
-iterations (140 minutes) and was stopped; the crowding sat in the register port, the potential port
-and the eigenvalue tables. Rebuilt with a placement density of 0.45 on the views of the b6ecc5a
-partition (commit a671f9b), the top met its second repair stage (+0.3 ps, +10.0 ps, 49,286 cells)
-with the potential port's and tables' densest bins down to 62-66%; the register port's bins stay
-at 96-100%. It then routed with 0 markers in 43 minutes (the trials had not finished in 98 and 140),
-and reads -111.2 ps and -8.7 ps on its extracted wires before any post-route repair. A rebuild on
-the 4f830bb partition's views was still running when the pass ended. The top has no sign-off, flat timing, IR sum or kit-update ECO on
-a database newer than fd6e787. The kit-update ECO of the 4f830bb partition has no banned cell, 99.91%
-of frozen instances unmoved and setup -37.6 ps, hold +13.5 ps, the multiplier +12.0 ps.
+The top, rebuilt on the eighth pass's partition and signed off at commit 18f95ce, passes
+equivalence, the RTL check, hold in both modes, port-register skew, DRC, LVS and every gate-level
+run for the first time. Open there: setup -15.2 ps (46 endpoints; was -191.6 ps at fd6e787), 64 pins
+over the slew limit (was 190), clock slew on 2 pins, IR 2.96% (C-9) and the level check, which read
+the eighth pass's partition report. The fanout bound and a tie cell per constant load (commits
+38aacf5, 9e03d09) answer 48 of its 64 slew pins; the other 16 are repeater wires from the south
+pins across a partition row. A top on the ninth pass's partition with those changes was being
+built when this was written (see the run record).
 
 ## Targets and measured results
 
@@ -51,26 +49,26 @@ of frozen instances unmoved and setup -37.6 ps, hold +13.5 ps, the multiplier +1
 | bit-exact potentials against the model | every word | 8 of 8 runs pass | met | `signoff --only lock,design,bench`, 95e0648 |
 | model against double precision | 0.1% of the largest potential | 0.059% worst of six cases | met | `pytest model/tests`, 9600def |
 | coverage, lines / branches | 90% / 90% | top 96.9% / 91.4%; partition 99.2% / 96.2% (24 never-addressed twiddle points excluded with their reason) | met | `signoff --only coverage`, partition 8d3938e, top bba0f04 (in CI since 8d3938e) |
-| mutants, all / control | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20 (the survivor u_addr_gen.fire, argued equivalent under C-13); partition 26 of 30 and 17 of 20. The bench of 90294df, with its full-rate solve length and the sin_tables case, catches the self_point survivor and the Booth digit-7 survivor (C-22); the partition's remaining survivors are argued equivalent (C-23) | met | top `signoff --only mutants` in `make ci` on a clean clone of 7291b1e; partition in the sign-off run at 4f830bb |
+| mutants, all / control | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20 (the survivor u_addr_gen.fire, argued equivalent under C-13); partition 26 of 30 and 17 of 20, the survivors argued equivalent under C-23. The bench of 90294df, with its full-rate solve length and the sin_tables case, catches the self_point and Booth digit-7 survivors (C-22) | met | top in the sign-off run at 18f95ce; partition in the sign-off run at 72992e2 |
 | partition cells at first synthesis | about 26,000 | 28,708 at depth 8 with the split read path and the Booth-digit registers (31,422 before them) | nearest depth chosen at 48c43be | `make synth-partition`, 0932124 |
-| top's own cells | about 18,000 | 33,115 with the flow's mapping (buffers, scan and the 512-bit pass-through), 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` size check, RTL of ea95281 (fd6e787 database) |
+| top's own cells | about 18,000 | 31,042 with the flow's mapping (buffers, scan and the 512-bit pass-through), 28,700 with buffers and ties aside (sign-off's size check); 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` at 18f95ce |
 | partition utilization at start | 52% | 52.7% of the fixed 171.8 x 141.8 um core (global placement report) | met (52 +- 1.5) | `make gpl-partition` at 8379524 |
 | outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,765 um2 | met | `signoff run` die_area_um2 (partition at 814f826 on its sixth-pass database; top fd6e787) |
-| placed setup slack at SS, partition | no worse than -47 ps | +0.1 ps (TNS 0) | met | `make place-partition`, 8379524 |
-| placed setup slack at SS, top | no worse than -47 ps | -3.5 ps (TNS -8 ps) at placement density 0.45 on the views of the b6ecc5a partition | met | `make place-top` at a671f9b; runs/2026-12-26-eighth-pass.rst |
+| placed setup slack at SS, partition | no worse than -47 ps | +0.8 ps (TNS 0) with the fanout bound | met | `make place-partition`, flow of 38aacf5 |
+| placed setup slack at SS, top | no worse than -47 ps | -0.4 ps (TNS -0.4 ps) on the ninth pass's partition views, with the fanout bound and per-load tie cells | met | `make place-top`, flow of 9e03d09; runs/2026-12-26-ninth-pass.rst |
 | scan chains | 4 per partition, 16 at the top, within 10% | partition 875 each (rebuilt at 8379524); top clk chains 2,370 to 2,614 (9.3% of the longest), each opening with the partition chains that the RTL names, and one reg_clk chain of all 71 reg_clk flops | met | `scripts/check_floorplan.py` on the globally placed databases, partition 44dd98f, top 814f826 |
-| partition routed, setup / hold | 0 / 0 | -26.1 ps at SS (47 of 7,871 endpoints, in_index into the conflict buffer's entries) / -6.3 ps at FF (3 endpoints, the butterfly into g_bank[5] wd_in); the post-route repair reached +0.1 and +15 ps before the routing after it (C-27). Seventh pass: -155.4 / -14.3 ps | open | `signoff run signoff/pse_partition.toml --record` at 4f830bb; runs/2026-12-26-eighth-pass.rst |
-| partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | both pass (gated branches padded to the free registers, long leaves split); registers 219.9 to 427.1 ps at SS, the SRAM clocks the extremes (own report) | met | same run; `scripts/clock_report.py` |
-| partition power, IR drop | IR at most 0.6% (the partition's share) | 88.2 mW, 0.400% VDD and 0.401% VSS | met | `signoff run signoff/pse_partition.toml --record` at 4f830bb |
-| partition DRC, LVS, routing, RTL check | clean | DRC, LVS, routing (0 router markers), capacitance and the RTL check (six items) pass; 5 pins over the slew limit at SS by up to 10 ps (electrical) | open (slew) | same run |
+| partition routed, setup / hold | 0 / 0 | +4.0 ps at SS / +10.9 ps at FF, both modes (eighth pass: -26.1 / -6.3 ps) | met | `signoff run signoff/pse_partition.toml --record` at 72992e2 (SIGNOFF PASS); runs/2026-12-26-ninth-pass.rst |
+| partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | 29.9 ps at SS, 53.9 ps; registers 214.7 to 412.8 ps at SS (own report) | met | same run; `scripts/clock_report.py` |
+| partition power, IR drop | IR at most 0.6% (the partition's share) | 87.9 mW, 0.400% VDD and 0.401% VSS | met | same run |
+| partition DRC, LVS, routing, RTL check | clean | DRC, LVS, routing (0 router markers), electrical and the RTL check pass | met | same run |
 | partition gate-level runs | every run from every start | both netlists pass every run | met | same run |
-| SLVT share | at most 25% | partition 4.1% (1,607 of 38,937 cells), top 1.1% (routed, fd6e787) | met | `scripts/slvt_share.py` on the partition of 4f830bb and the top of fd6e787 |
+| SLVT share | at most 25% | partition 3.2% (1,112 of 34,891 cells), top 2.2% (1,070 of 49,428, routed, 18f95ce) | met | `scripts/slvt_share.py` on the ninth pass's partition and the top of 18f95ce |
 | scan shift through every chain | every chain | partition 4 of 4 (routed, 4f830bb); top 16 of 16 on the routed top of fd6e787 and on the rebuilt top's repaired database (5_2_repair2, commit 814f826, with the routed partition) | met | `scripts/scan_shift_sim.py`; runs/2026-12-25-sixth-pass.rst, runs/2026-12-26-eighth-pass.rst |
-| top DRC, LVS, routing, gate-level runs | clean, every run | DRC (563 windows, 76 minutes), LVS, routing and every gate-level run pass; 190 pins over the slew limit (worst 1.64 ns) | open (slew) | `signoff run signoff/pse.toml --record` on the database of fd6e787; runs/2026-12-24-fourth-pass.rst |
+| top DRC, LVS, routing, gate-level runs | clean, every run | DRC (563 windows, 5,073 s), LVS, routing and every gate-level run pass; 64 pins over the slew limit at SS (worst 0.617 ns: 39 behind two nets of 40 and 63 loads, 9 on one tie net, 16 on repeater wires from the south pins) | open (slew) | `signoff run signoff/pse.toml --record` at 18f95ce; runs/2026-12-26-ninth-pass.rst |
 | four-state outputs after reset | no unknown control output | all known in 441 cycles | met | `scripts/four_state_sim.sh`, 5404eec (RTL of ea95281) |
-| top routed, setup / hold | 0 / 0 | -191.6 ps at SS in mission mode (197 endpoints: scan ports in mission mode, the register port's read multiplexer, pot_ready); hold met in mission mode, -13.3 ps in shift mode (2 endpoints) | open | `signoff run signoff/pse.toml --record` on the database of fd6e787; runs/2026-12-24-fourth-pass.rst |
-| top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 120.1 ps (1,317 of 1,577 port registers); 81.1 ps on 3 pins; partition pins 210.7 to 347.9 ps against registers 210.7 to 645.5 ps (own report) | open | same run; `scripts/clock_report.py` |
-| top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 2.99% VDD, 2.94% VSS (15.2% and 7.7% at 3f23654); 3.455% added | open | same run; `scripts/ir_flat_sum.py` |
+| top routed, setup / hold | 0 / 0 | -15.2 ps at SS in mission mode (46 of 17,502 endpoints, into the crossbar's destination words); hold met in both modes (fourth pass: -191.6 ps, hold -13.3 ps in shift mode) | open | same run |
+| top clocks | port skew 46.9 ps, clock slew 60 ps at TT | port skew passes; clock slew 122.9 ps on 2 of 8,265 pins (u_crossbar.source_word[213]); registers 178.8 to 539.9 ps, the partitions' clock pins 178.8 to 289.5 ps at SS (own report) | open (slew) | same run; `scripts/clock_report.py` |
+| top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 2.961% VDD, 2.911% VSS; 3.455% added at the fourth pass (the sum was not run again) | open | same run; `scripts/ir_flat_sum.py` at fd6e787 |
 | flat timing, all eight partitions | 0 | func setup -232.4 ps at SS (the partitions' read path of 423c076), +76.1 ps at FF; hold -13.0 ps at FF (four pot_data output ports); shift met; both scan_in cuts' proofs hold (0 misses in func) | open | `scripts/flat_timing.sh` with the SDC of 3573547 on the sign-off runs of fd6e787 (top) and 423c076 (partition) |
 | kit-update ECO: banned cells | none in any netlist | 0 in the ECO of the 4f830bb partition (37 INVx1 SLVT swapped) and in the top ECO of fd6e787 (39 swapped), partitions counted inside the top | met (partition by the stage's count and sign-off; `scripts/banned_cells.py` last ran with the fd6e787 top) | `make kit-eco-partition` at 4f830bb; top: `make kit-eco-top` on fd6e787 with the fifth pass's partition ECO, flow of 9dd1794 |
 | kit-update ECO: frozen instances unmoved | at least 90% | partition 99.99% by sign-off's goal (the stage counts 99.91% with fill: 4 moved, 88 fill cells removed); top 99.98% of cells, fill aside (13 moved, fd6e787) | met (top: the stage's own count; its sign-off run not made) | `signoff run signoff/pse_partition_eco.toml --record` at 4f830bb; the top ECO's stage report |
