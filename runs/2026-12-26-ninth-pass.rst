@@ -135,7 +135,8 @@ rows, now removed), hold passes in both modes and port-register skew passes. Ope
 DRC ran on 563 of 2,812 windows in 5,073 s and passed; LVS, routing, gate-level runs, mutants
 (the survivor u_addr_gen.fire, C-13), bench and coverage pass. The project's own checks on it:
 ``scripts/check_floorplan.py`` 8 of 8 (pass-through pins 512 bits, 0 mismatched; 16 chains of 71 to
-2,627 flops), ``scripts/slvt_share.py`` 2.2%, ``scripts/clock_report.py`` registers 178.8 to
+2,627 flops), ``scripts/scan_shift_sim.py`` 16 of 16 chains shift (the partitions' chains inside
+them), ``scripts/slvt_share.py`` 2.2%, ``scripts/clock_report.py`` registers 178.8 to
 539.9 ps and the partitions' clock pins 178.8 to 289.5 ps at SS.
 
 The bound and per-load tie cells (``repair_tie_fanout`` at the floorplan, where a level sets

@@ -63,7 +63,7 @@ built when this was written (see the run record).
 | partition DRC, LVS, routing, RTL check | clean | DRC, LVS, routing (0 router markers), electrical and the RTL check pass | met | same run |
 | partition gate-level runs | every run from every start | both netlists pass every run | met | same run |
 | SLVT share | at most 25% | partition 3.2% (1,112 of 34,891 cells), top 2.2% (1,070 of 49,428, routed, 18f95ce) | met | `scripts/slvt_share.py` on the ninth pass's partition and the top of 18f95ce |
-| scan shift through every chain | every chain | partition 4 of 4 (routed, 4f830bb); top 16 of 16 on the routed top of fd6e787 and on the rebuilt top's repaired database (5_2_repair2, commit 814f826, with the routed partition) | met | `scripts/scan_shift_sim.py`; runs/2026-12-25-sixth-pass.rst, runs/2026-12-26-eighth-pass.rst |
+| scan shift through every chain | every chain | partition 4 of 4 (routed, ninth pass); top 16 of 16 on the routed top of 18f95ce, the partitions' chains included | met | `scripts/scan_shift_sim.py`; runs/2026-12-26-ninth-pass.rst |
 | top DRC, LVS, routing, gate-level runs | clean, every run | DRC (563 windows, 5,073 s), LVS, routing and every gate-level run pass; 64 pins over the slew limit at SS (worst 0.617 ns: 39 behind two nets of 40 and 63 loads, 9 on one tie net, 16 on repeater wires from the south pins) | open (slew) | `signoff run signoff/pse.toml --record` at 18f95ce; runs/2026-12-26-ninth-pass.rst |
 | four-state outputs after reset | no unknown control output | all known in 441 cycles | met | `scripts/four_state_sim.sh`, 5404eec (RTL of ea95281) |
 | top routed, setup / hold | 0 / 0 | -15.2 ps at SS in mission mode (46 of 17,502 endpoints, into the crossbar's destination words); hold met in both modes (fourth pass: -191.6 ps, hold -13.3 ps in shift mode) | open | same run |
