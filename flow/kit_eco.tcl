@@ -138,6 +138,11 @@ proc read_constraints {sdc} {
   read_platform_constraints $sdc
   source $kit_set_rc
   set_wire_rc -clock -layer $clock_wire_layer
+  # Changed nets are estimated as in the post-route repair stage (flow/route_eco.tcl): on M2 in
+  # the partition, where a level names a layer
+  if {[info exists ::estimate_layer] && $::estimate_layer ne ""} {
+    set_wire_rc -signal -layer $::estimate_layer
+  }
 }
 
 set tech [ord::get_db_tech]
@@ -232,6 +237,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Setup repair aims 10 ps high, as in the post-route repair stage. On the ninth pass's partition
+# this ECO's repair without it read its paths met after a few Vt swaps, whose neighbours' nets then
+# fall back to estimates, and the routed result read -7.9 ps.
+rename repair_timing repair_timing_unmargined
+proc repair_timing {args} {
+  if {"-setup" in $args} {
+    lappend args -setup_margin 10
+  }
+  repair_timing_unmargined {*}$args
+}
 repair_sequence
 elapsed repair
 

@@ -69,7 +69,7 @@ built when this was written (see the run record).
 | top routed, setup / hold | 0 / 0 | -15.2 ps at SS in mission mode (46 of 17,502 endpoints, into the crossbar's destination words); hold met in both modes (fourth pass: -191.6 ps, hold -13.3 ps in shift mode) | open | same run |
 | top clocks | port skew 46.9 ps, clock slew 60 ps at TT | port skew passes; clock slew 122.9 ps on 2 of 8,265 pins (u_crossbar.source_word[213]); registers 178.8 to 539.9 ps, the partitions' clock pins 178.8 to 289.5 ps at SS (own report) | open (slew) | same run; `scripts/clock_report.py` |
 | top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 2.961% VDD, 2.911% VSS; 3.362% added | open | `signoff run signoff/pse.toml --record` at 18f95ce; `scripts/ir_flat_sum.py` on it and the 4f830bb partition |
-| flat timing, all eight partitions | 0 | func setup -42.3 ps at SS on input-port paths that the top's sign-off passes (their delays count from a clock arrival of 582.9 ps here, 494.4 ps at the top's registers; not traced yet); hold -7.7 ps at FF inside the eighth pass's partition, -5.0 ps in shift mode (crossbar into u_part3); both scan_in cuts' proofs hold | open | `scripts/flat_timing.sh` on the sign-off runs of 18f95ce (top) and 4f830bb (partition) |
+| flat timing, all eight partitions | 0 | func setup -42.3 ps at SS on input-port paths that the top's sign-off passes (their delays count from the mean clock arrival at the registers, 582.9 ps in the flat netlist with the partitions' registers, 494.4 ps over the top's own); hold -7.7 ps at FF inside the eighth pass's partition, -5.0 ps in shift mode (crossbar into u_part3); both scan_in cuts' proofs hold | open | `scripts/flat_timing.sh` on the sign-off runs of 18f95ce (top) and 4f830bb (partition) |
 | kit-update ECO: banned cells | none in any netlist | 0 in the ECO of the 4f830bb partition (37 INVx1 SLVT swapped) and in the top ECO of fd6e787 (39 swapped), partitions counted inside the top | met (partition by the stage's count and sign-off; `scripts/banned_cells.py` last ran with the fd6e787 top) | `make kit-eco-partition` at 4f830bb; top: `make kit-eco-top` on fd6e787 with the fifth pass's partition ECO, flow of 9dd1794 |
 | kit-update ECO: frozen instances unmoved | at least 90% | partition 99.99% by sign-off's goal (the stage counts 99.91% with fill: 4 moved, 88 fill cells removed); top 99.98% of cells, fill aside (13 moved, fd6e787) | met (top: the stage's own count; its sign-off run not made) | `signoff run signoff/pse_partition_eco.toml --record` at 4f830bb; the top ECO's stage report |
 | kit-update ECO: partition setup / hold | 0 / 0 | -37.6 ps at SS (154 endpoints, into the conflict buffer's entries; -40.0 ps before the ECO's repair) / +13.5 ps at FF. The butterfly multiplier keeps +13.2 ps before repair and +12.0 ps after it (ECO stage, on its own parasitics) | open (setup) | same run; the ECO stage's report |
