@@ -539,3 +539,20 @@ Further findings came from the sixth pass.
        16 (commit 38aacf5), so that no select net spans its whole register group: the rebuilt
        partition reads -8.7 ps and +1.5 ps routed and +4.0 ps and +10.6 ps final, and its
        sign-off passes slack and electrical (2026-12-26-ninth-pass). Closed.
+   * - C-28
+     - The top of commit 18f95ce signed off with 64 pins over the slew limit at SS: 39 behind two
+       BUFx10 leaf nets of 40 and 63 loads, 9 on the net of the design's one TIELO cell (21 loads
+       across the reciprocal unit, 0.617 ns at its remainder registers), and 16 on single-load
+       repeater wires of about 148 um from the south pins across a partition row to the spine.
+     - The fanout bound of C-27 at the top too, and a tie cell for each constant load
+       (repair_tie_fanout at the floorplan, commits 38aacf5 and 9e03d09). The south pins stay
+       over the partitions, with no rows between (issue item: pins at the foot of a channel).
+     - TOP_C28
+   * - C-29
+     - A clock leaf of the 18f95ce top (clknet_leaf_261_clk) holds 5 crossbar registers spread over
+       137 um (x 584 to 721 um), and gave 122.9 ps of clock slew at TT at
+       u_crossbar.source_word[213]. The tree stage splits a leaf over 60 um once, so a leaf that
+       still spans more after the split stays as it is.
+     - None yet. Splitting again until every leaf is within 60 um would rebuild the top from its
+       tree stage.
+     - Open (pse:clocks).

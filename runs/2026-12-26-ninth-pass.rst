@@ -182,8 +182,18 @@ its repair (the added capacitance on the frozen +4.0 ps) and -7.9 ps after it (T
 +14.2 ps; the butterfly's multiplier +9.8 ps before and +8.5 ps after. As in the post-route repair,
 the ECO's repair read its paths met after a few Vt swaps whose neighbours fall back to estimates.
 
-The ECO was run again with the same setup margin and estimate layer as the post-route repair
-(flow/kit_eco.tcl); that run had not finished when this record was first committed.
+The ECO was run again with the same setup margin (10 ps) and, in the partition, the same estimate
+layer (M2) as the post-route repair (commit 024aabd, ``NUM_THREADS=5``, 1,377 s): setup +3.6 ps
+(from -11.8 ps before its repair), hold +13.0 ps, the multiplier +11.6 ps, 38 INVx1 SLVT swapped and
+no banned cell left, 99.90% of frozen instances unmoved (99.97% of cells, fill aside; 10 moved, 88
+fill cells removed), 205 nets routed again, 0 markers. ``scripts/banned_cells.py`` counts 0 banned
+cells in its netlist, and 0 in the 18f95ce top's ECO netlist with the 4f830bb partition ECO inside.
+
+``signoff run signoff/pse_partition_eco.toml --record -j 5`` on it (worktree at 318f042, the
+partition ECO's pending row taken out): **SIGNOFF PASS pse_partition_eco**, 29 checks pass. Frozen
+instances unmoved 99.97% (at least 90%), no banned cell, setup +3.6 ps at SS, hold +13.0 ps at FF,
+port-register skew 30.1 ps, clock slew 55.5 ps at TT, IR 0.400% and 0.401%, 88.1 mW, DRC and LVS
+against the updated kit's files pass.
 
 Not run
 -------

@@ -19,7 +19,9 @@ The partition above is the ninth pass's (171.8 x 141.8 um core, built with the f
 **Status: the partition is signed off; the top is not.** `signoff run signoff/pse_partition.toml
 --record` on the ninth pass's partition gives **SIGNOFF PASS** (28 checks, none open; commit 72992e2,
 runs/2026-12-26-ninth-pass.rst): setup +4.0 ps at SS, hold +10.9 ps at FF, port-register skew
-29.9 ps, clock slew 53.9 ps, IR 0.400%, 87.9 mW. The top has no SIGNOFF PASS, and release 1.0 has
+29.9 ps, clock slew 53.9 ps, IR 0.400%, 87.9 mW. Its kit-update ECO gives **SIGNOFF PASS** too
+(`signoff/pse_partition_eco.toml`, 29 checks, commit 318f042): no banned cell, 99.97% of frozen
+instances unmoved, setup +3.6 ps, hold +13.0 ps. The top has no SIGNOFF PASS, and release 1.0 has
 not been made.
 
 The ninth pass found why the partition's post-route repair read its paths met and routing left
@@ -70,10 +72,10 @@ built when this was written (see the run record).
 | top clocks | port skew 46.9 ps, clock slew 60 ps at TT | port skew passes; clock slew 122.9 ps on 2 of 8,265 pins (u_crossbar.source_word[213]); registers 178.8 to 539.9 ps, the partitions' clock pins 178.8 to 289.5 ps at SS (own report) | open (slew) | same run; `scripts/clock_report.py` |
 | top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 2.961% VDD, 2.911% VSS; 3.362% added | open | `signoff run signoff/pse.toml --record` at 18f95ce; `scripts/ir_flat_sum.py` on it and the 4f830bb partition |
 | flat timing, all eight partitions | 0 | func setup -42.3 ps at SS on input-port paths that the top's sign-off passes (their delays count from the mean clock arrival at the registers, 582.9 ps in the flat netlist with the partitions' registers, 494.4 ps over the top's own); hold -7.7 ps at FF inside the eighth pass's partition, -5.0 ps in shift mode (crossbar into u_part3); both scan_in cuts' proofs hold | open | `scripts/flat_timing.sh` on the sign-off runs of 18f95ce (top) and 4f830bb (partition) |
-| kit-update ECO: banned cells | none in any netlist | 0 in the ECO of the 4f830bb partition (37 INVx1 SLVT swapped) and in the top ECO of fd6e787 (39 swapped), partitions counted inside the top | met (partition by the stage's count and sign-off; `scripts/banned_cells.py` last ran with the fd6e787 top) | `make kit-eco-partition` at 4f830bb; top: `make kit-eco-top` on fd6e787 with the fifth pass's partition ECO, flow of 9dd1794 |
-| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.99% by sign-off's goal (the stage counts 99.91% with fill: 4 moved, 88 fill cells removed); top 99.98% of cells, fill aside (13 moved, fd6e787) | met (top: the stage's own count; its sign-off run not made) | `signoff run signoff/pse_partition_eco.toml --record` at 4f830bb; the top ECO's stage report |
-| kit-update ECO: partition setup / hold | 0 / 0 | -37.6 ps at SS (154 endpoints, into the conflict buffer's entries; -40.0 ps before the ECO's repair) / +13.5 ps at FF. The butterfly multiplier keeps +13.2 ps before repair and +12.0 ps after it (ECO stage, on its own parasitics) | open (setup) | same run; the ECO stage's report |
-| kit-update ECO: partition IR, clocks | IR at most 0.6%; port skew 46.9 ps, clock slew 60 ps | IR 0.400% VDD, 0.402% VSS; port skew and clock slew pass | met | same run |
+| kit-update ECO: banned cells | none in any netlist | 0 in the ECO of the signed-off partition (38 INVx1 SLVT swapped) and 0 in the ECO of the 18f95ce top (67 swapped) with the 4f830bb partition's ECO inside, partitions counted inside the top | met | `scripts/banned_cells.py` on both; the ECO stages' own counts; runs/2026-12-26-ninth-pass.rst |
+| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.97% by sign-off's goal (10 moved, 88 fill cells removed); top of 18f95ce 99.98% of cells, fill aside (12 moved; 99.57% with fill) | met (top: the stage's own count; its sign-off not run) | `signoff run signoff/pse_partition_eco.toml --record` at 318f042 (SIGNOFF PASS); the top ECO's stage report |
+| kit-update ECO: partition setup / hold | 0 / 0 | +3.6 ps at SS (-11.8 ps before the ECO's repair) / +13.0 ps at FF. The butterfly multiplier keeps +9.8 ps before repair and +11.6 ps after it (ECO stage, on its own parasitics) | met | same run; the ECO stage's report |
+| kit-update ECO: partition IR, clocks | IR at most 0.6%; port skew 46.9 ps, clock slew 60 ps | IR 0.400% VDD, 0.401% VSS; port skew 30.1 ps, clock slew 55.5 ps | met | same run |
 
 ## Layout of the repository
 
