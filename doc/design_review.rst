@@ -547,7 +547,9 @@ Further findings came from the sixth pass.
      - The fanout bound of C-27 at the top too, and a tie cell for each constant load
        (repair_tie_fanout at the floorplan, commits 38aacf5 and 9e03d09). The south pins stay
        over the partitions, with no rows between (issue item: pins at the foot of a channel).
-     - TOP_C28
+     - The top rebuilt with both (flow of 9e03d09, sign-off at 92e44ba) has no net over 16 loads and
+       26 slew pins: 22 on the wires from the south pins, 4 on a crossbar register's 5-load QN
+       net. Open for the south pins (pse:electrical).
    * - C-29
      - A clock leaf of the 18f95ce top (clknet_leaf_261_clk) holds 5 crossbar registers spread over
        137 um (x 584 to 721 um), and gave 122.9 ps of clock slew at TT at
@@ -555,4 +557,5 @@ Further findings came from the sixth pass.
        still spans more after the split stays as it is.
      - None yet. Splitting again until every leaf is within 60 um would rebuild the top from its
        tree stage.
-     - Open (pse:clocks).
+     - Does not recur in the top rebuilt with the flow of 9e03d09 (clocks pass at 92e44ba). The
+       single split stays a weakness of the tree stage.

@@ -161,7 +161,37 @@ global route   -80.5 / -12.3            49,572
 repair 2       +0.3 / +5.7              50,381
 ============== ======================== ===========
 
-Its route stage was running when this record was first committed.
+============== ======================== ===========
+routed         -33.9 / +0.6             50,381
+  extracted    -57.7 / -6.6
+post-route     -16.8 / +4.2             50,745
+============== ======================== ===========
+
+It routed with 0 markers in 1,784 s. The post-route repair added 243 buffers for slew and wire
+length, 3 for setup and 107 for hold, resized 252 cells, changed 1,023 nets and routed with 0
+markers (2,337 s); TNS -112 ps (was -278 ps at 18f95ce). No signal net has more than 16 loads in
+the final database. Its worst path is now u_pass_through.east_stage[322] into the pass_out[322]
+port: the SDFHx1's QN drives 22.7 fF at 296.7 ps of slew, which repair, reading the changed nets
+on estimates, left as it was. ``scripts/slvt_share.py``: 2.1%.
+
+``signoff run signoff/pse.toml --record -j 10`` on it (worktree at 92e44ba, with the signed-off
+partition's report beside it): SIGNOFF FAIL, 24 checks pass. Clocks (port-register skew and clock
+slew) and the level check pass and fail only on their stale pending rows, now removed. DRC (563
+windows, 2,921 s), LVS, routing, equivalence, the RTL check, mutants, gate-level runs and hold in
+both modes pass. Open:
+
+* slack: setup -15.1 ps at SS in mission mode on 26 of 17,502 endpoints (TNS -95 ps; the reciprocal
+  unit's divisor_triple[40] into remainder[63]), and -14.3 ps into the pass_out[322] port;
+* electrical: 26 pins over the slew limit at SS (18 at TT, 17 at FF), worst 0.498 ns: 16 on
+  single-load repeater wires and 6 on input buffers' wires from the south pins across a partition
+  row, 4 on the 5-load QN net of u_crossbar.source_word[8];
+* IR: 2.952% on VDD and 2.904% on VSS (at most 1.9%).
+
+The clock-leaf slew of the 18f95ce top (C-29) does not recur here. 733.2 mW.
+
+A second round of post-route repair on this top was tried in a scratch build (``FLOW_FROM=5_3_eco``,
+``NUM_THREADS=5``): it read -15.1 ps and +5.9 ps on its extraction, as sign-off did, and changed 339
+nets. Its routing had not finished when this record was committed.
 
 Top kit-update ECO on the 18f95ce top
 -------------------------------------

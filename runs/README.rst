@@ -108,6 +108,9 @@ partition   sign-off   72992e2 (8)  4.0       0          10.9       --         0
 partition   kit ECO    9e03d09 (8)  -7.9      -116       14.2       --         0         --    --           2026-12-26-ninth-pass (99.97% unmoved, no banned cell)
 partition   kit ECO    024aabd (8)  3.6       0          13.0       --         0         --    4,712 um2    2026-12-26-ninth-pass (setup margin 10 ps, M2 estimates; 99.90% unmoved)
 partition   ECO s-off  318f042 (8)  3.6       0          13.0       --         0         --    4,712 um2    2026-12-26-ninth-pass (SIGNOFF PASS pse_partition_eco, 99.97% unmoved)
+top         routed     9e03d09      -33.9     -1,253     0.6        --         0         1.9%  7,574 um2    2026-12-26-ninth-pass (signed-off partition's views; extracted -57.7 / -6.6)
+top         eco        9e03d09      -16.8     -112       4.2        --         0         2.1%  7,639 um2    2026-12-26-ninth-pass (50,745 cells)
+top         sign-off   92e44ba      -15.1     -95        5.8        --         0         2.1%  7,639 um2    2026-12-26-ninth-pass (FAIL: stale pending rows; OPEN: slack, electrical, ir)
 top         placed     9e03d09      -0.4      0          3.1        0.0986     not run   0.9%  6,539 um2    2026-12-26-ninth-pass (ninth pass's partition views, fanout bound, tie cells)
 top         repair2    9e03d09      0.3       0          5.7        --         not run   1.9%  7,574 um2    2026-12-26-ninth-pass (50,381 cells)
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================

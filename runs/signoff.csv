@@ -1,18 +1,18 @@
 name,figure,value
 pse,bench_solve_cycles,35136
-pse,cell_area_um2,7620.59
+pse,cell_area_um2,7639.12
 pse,core_area_um2,272297
 pse,die_area_um2,274764
 pse,excepted_endpoints,340
 pse,exceptions,20
-pse,hold_slack_ns,0.004293
+pse,hold_slack_ns,0.005779
 pse,max_delays_ns,14.937
 pse,period_ns,0.937
-pse,power_mw,735.178
-pse,setup_slack_ns,-0.015247
+pse,power_mw,733.238
+pse,setup_slack_ns,-0.015099
 pse,synth_cells,31042
 pse,timed_endpoints,36659
-pse,wire_length_um,1.42206e+06
+pse,wire_length_um,1.42255e+06
 pse_eco,bench_solve_cycles,35136
 pse_eco,cell_area_um2,7739.38
 pse_eco,core_area_um2,272297

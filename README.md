@@ -34,14 +34,15 @@ better). The stage now keeps the routed wires and routes every net again along i
 rebuilt partition reads -8.7 ps and +1.5 ps routed and +4.0 ps and +10.6 ps final (was -26.1 and
 -6.3 ps), with 34,891 cells (was 38,937).
 
-The top, rebuilt on the eighth pass's partition and signed off at commit 18f95ce, passes
-equivalence, the RTL check, hold in both modes, port-register skew, DRC, LVS and every gate-level
-run for the first time. Open there: setup -15.2 ps (46 endpoints; was -191.6 ps at fd6e787), 64 pins
-over the slew limit (was 190), clock slew on 2 pins, IR 2.96% (C-9) and the level check, which read
-the eighth pass's partition report. The fanout bound and a tie cell per constant load (commits
-38aacf5, 9e03d09) answer 48 of its 64 slew pins; the other 16 are repeater wires from the south
-pins across a partition row. A top on the ninth pass's partition with those changes was being
-built when this was written (see the run record).
+The top was signed off twice in this pass. Rebuilt on the eighth pass's partition (commit 18f95ce),
+it passed equivalence, the RTL check, hold in both modes, port-register skew, DRC, LVS and every
+gate-level run for the first time, with setup -15.2 ps (was -191.6 ps at fd6e787) and 64 slew pins
+(was 190). Rebuilt again on the signed-off partition with the fanout bound and a tie cell per
+constant load (flow of 9e03d09, sign-off at commit 92e44ba), it also passes the clock checks and
+the level check (24 checks pass; clocks and levels fail only on their stale pending rows, now
+removed); open there: setup -15.1 ps (26 endpoints, TNS -95 ps), 26 pins over the slew limit
+(22 of them on the wires from the south pins across a partition row, C-28) and IR 2.95% (C-9).
+DRC (563 windows), LVS and mutants pass there too (runs/2026-12-26-ninth-pass.rst).
 
 ## Targets and measured results
 
@@ -64,13 +65,13 @@ built when this was written (see the run record).
 | partition power, IR drop | IR at most 0.6% (the partition's share) | 87.9 mW, 0.400% VDD and 0.401% VSS | met | same run |
 | partition DRC, LVS, routing, RTL check | clean | DRC, LVS, routing (0 router markers), electrical and the RTL check pass | met | same run |
 | partition gate-level runs | every run from every start | both netlists pass every run | met | same run |
-| SLVT share | at most 25% | partition 3.2% (1,112 of 34,891 cells), top 2.2% (1,070 of 49,428, routed, 18f95ce) | met | `scripts/slvt_share.py` on the ninth pass's partition and the top of 18f95ce |
+| SLVT share | at most 25% | partition 3.2% (1,112 of 34,891 cells), top 2.1% (1,072 of 50,745, routed, flow of 9e03d09) | met | `scripts/slvt_share.py` on the ninth pass's partition and top |
 | scan shift through every chain | every chain | partition 4 of 4 (routed, ninth pass); top 16 of 16 on the routed top of 18f95ce, the partitions' chains included | met | `scripts/scan_shift_sim.py`; runs/2026-12-26-ninth-pass.rst |
-| top DRC, LVS, routing, gate-level runs | clean, every run | DRC (563 windows, 5,073 s), LVS, routing and every gate-level run pass; 64 pins over the slew limit at SS (worst 0.617 ns: 39 behind two nets of 40 and 63 loads, 9 on one tie net, 16 on repeater wires from the south pins) | open (slew) | `signoff run signoff/pse.toml --record` at 18f95ce; runs/2026-12-26-ninth-pass.rst |
+| top DRC, LVS, routing, gate-level runs | clean, every run | DRC (563 windows), LVS, routing and every gate-level run pass; 26 pins over the slew limit at SS (worst 0.498 ns: 22 on wires from the south pins across a partition row, 4 on one crossbar register's QN net; 64 at 18f95ce) | open (slew) | `signoff run signoff/pse.toml --record` at 92e44ba; runs/2026-12-26-ninth-pass.rst |
 | four-state outputs after reset | no unknown control output | all known in 441 cycles | met | `scripts/four_state_sim.sh`, 5404eec (RTL of ea95281) |
-| top routed, setup / hold | 0 / 0 | -15.2 ps at SS in mission mode (46 of 17,502 endpoints, into the crossbar's destination words); hold met in both modes (fourth pass: -191.6 ps, hold -13.3 ps in shift mode) | open | same run |
-| top clocks | port skew 46.9 ps, clock slew 60 ps at TT | port skew passes; clock slew 122.9 ps on 2 of 8,265 pins (u_crossbar.source_word[213]); registers 178.8 to 539.9 ps, the partitions' clock pins 178.8 to 289.5 ps at SS (own report) | open (slew) | same run; `scripts/clock_report.py` |
-| top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 2.961% VDD, 2.911% VSS; 3.362% added | open | `signoff run signoff/pse.toml --record` at 18f95ce; `scripts/ir_flat_sum.py` on it and the 4f830bb partition |
+| top routed, setup / hold | 0 / 0 | -15.1 ps at SS in mission mode (26 of 17,502 endpoints, TNS -95 ps: the reciprocal unit, and pass_out[322]); hold met in both modes (fourth pass: -191.6 ps) | open | same run |
+| top clocks | port skew 46.9 ps, clock slew 60 ps at TT | both pass (at 18f95ce clock slew read 122.9 ps on 2 pins, C-29); registers 178.8 to 539.9 ps, the partitions' clock pins 178.8 to 289.5 ps at SS (own report, 18f95ce) | met | same run; `scripts/clock_report.py` at 18f95ce |
+| top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 2.952% VDD, 2.904% VSS (92e44ba); 3.362% added with the 18f95ce top | open | same run; `scripts/ir_flat_sum.py` on the 18f95ce top and the 4f830bb partition |
 | flat timing, all eight partitions | 0 | func setup -42.3 ps at SS on input-port paths that the top's sign-off passes (their delays count from the mean clock arrival at the registers, 582.9 ps in the flat netlist with the partitions' registers, 494.4 ps over the top's own); hold -7.7 ps at FF inside the eighth pass's partition, -5.0 ps in shift mode (crossbar into u_part3); both scan_in cuts' proofs hold | open | `scripts/flat_timing.sh` on the sign-off runs of 18f95ce (top) and 4f830bb (partition) |
 | kit-update ECO: banned cells | none in any netlist | 0 in the ECO of the signed-off partition (38 INVx1 SLVT swapped) and 0 in the ECO of the 18f95ce top (67 swapped) with the 4f830bb partition's ECO inside, partitions counted inside the top | met | `scripts/banned_cells.py` on both; the ECO stages' own counts; runs/2026-12-26-ninth-pass.rst |
 | kit-update ECO: frozen instances unmoved | at least 90% | partition 99.97% by sign-off's goal (10 moved, 88 fill cells removed); top of 18f95ce 99.98% of cells, fill aside (12 moved; 99.57% with fill) | met (top: the stage's own count; its sign-off not run) | `signoff run signoff/pse_partition_eco.toml --record` at 318f042 (SIGNOFF PASS); the top ECO's stage report |
