@@ -8,8 +8,8 @@ its Green's factor, transforms back and streams out 16,384 potentials in 35,136 
 
 ![Routed top: eight partitions (violet) in two rows, the spine's logic (blue) and flops (orange)](doc/images/pse_top_routed.png)
 
-The routed top above (729.2 x 373.4 um core, commit 18f95ce, on the views of the eighth pass's
-partition) is drawn by `scripts/layout_picture.py` from `build/pse/6_final.odb`. The partitions' pins
+The routed top above (729.2 x 373.4 um core, flow of commit 9e03d09, on the views of the signed-off
+partition; signed off at 92e44ba) is drawn by `scripts/layout_picture.py` from `build/pse/6_final.odb`. The partitions' pins
 face the spine, which holds all of the top's logic.
 
 ![Routed partition: SRAM columns (green), logic (blue) and flops (orange), pins on the north edge](doc/images/pse_partition_routed.png)
