@@ -123,9 +123,10 @@ on a fresh machine and calls it. On a clean clone of commit bc45ae4 with an empt
     make signoff            # all of the above, signoff at both levels and their ECOs, then the project's own checks,
                             # side by side where one doesn't wait on another (SIGNOFF_JOBS, SIGNOFF_CORES)
 
-The partition's post-route repair stage (`make eco-partition`) runs through since commit b6ecc5a,
-so no target needs the settings that skipped it in the seventh pass. The top's has not been run on
-that version of the stage yet.
+The post-route repair stage (`make eco-partition`, `make eco-top`) runs one round at each level
+and routes every net again along its old route (commit 18f95ce). To repeat the signed-off partition
+exactly: `make route-partition NUM_THREADS=4`, then `make gds-partition views-partition
+NUM_THREADS=5`; the top of 92e44ba was built with `NUM_THREADS=8`.
 
 Each stage repeats only when the content of its inputs changed. `NUM_THREADS` (default 4) pins the
 thread count. `make place-top VIEW_STAGE=5_place` starts the top from the placed partition's views.
