@@ -191,7 +191,10 @@ The clock-leaf slew of the 18f95ce top (C-29) does not recur here. 733.2 mW.
 
 A second round of post-route repair on this top was tried in a scratch build (``FLOW_FROM=5_3_eco``,
 ``NUM_THREADS=5``): it read -15.1 ps and +5.9 ps on its extraction, as sign-off did, and changed 339
-nets. Its routing had not finished when this record was committed.
+nets. It routed with 0 markers and read -18.1 ps (TNS -54 ps, was -95 ps) and +8.0 ps, 50,880 cells:
+the worst slack did not improve, so the top stays at one round. Closing the top's last setup paths
+needs repair that does not read its changed nets optimistically (the same cause as C-27), which is
+open.
 
 Top kit-update ECO on the 18f95ce top
 -------------------------------------

@@ -111,6 +111,7 @@ partition   ECO s-off  318f042 (8)  3.6       0          13.0       --         0
 top         routed     9e03d09      -33.9     -1,253     0.6        --         0         1.9%  7,574 um2    2026-12-26-ninth-pass (signed-off partition's views; extracted -57.7 / -6.6)
 top         eco        9e03d09      -16.8     -112       4.2        --         0         2.1%  7,639 um2    2026-12-26-ninth-pass (50,745 cells)
 top         sign-off   92e44ba      -15.1     -95        5.8        --         0         2.1%  7,639 um2    2026-12-26-ninth-pass (FAIL: stale pending rows; OPEN: slack, electrical, ir)
+top         eco2       trial        -18.1     -54        8.0        --         0         2.1%  --           2026-12-26-ninth-pass (second round on the 9e03d09 top; not used)
 top         placed     9e03d09      -0.4      0          3.1        0.0986     not run   0.9%  6,539 um2    2026-12-26-ninth-pass (ninth pass's partition views, fanout bound, tie cells)
 top         repair2    9e03d09      0.3       0          5.7        --         not run   1.9%  7,574 um2    2026-12-26-ninth-pass (50,381 cells)
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
