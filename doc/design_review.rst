@@ -546,7 +546,8 @@ Further findings came from the sixth pass.
        repeater wires of about 148 um from the south pins across a partition row to the spine.
      - The fanout bound of C-27 at the top too, and a tie cell for each constant load
        (repair_tie_fanout at the floorplan, commits 38aacf5 and 9e03d09). The south pins stay
-       over the partitions, with no rows between (issue item: pins at the foot of a channel).
+       over the partitions, with no rows between; the fix planned is to put them at the foot of a
+       channel between partitions, with rows there for their repeaters.
      - The top rebuilt with both (flow of 9e03d09, sign-off at 92e44ba) has no net over 16 loads and
        26 slew pins: 22 on the wires from the south pins, 4 on a crossbar register's 5-load QN
        net. Open for the south pins (pse:electrical).
