@@ -52,14 +52,14 @@ DRC (563 windows), LVS and mutants pass there too (runs/2026-12-26-ninth-pass.rs
 | bit-exact potentials against the model | every word | 8 of 8 runs pass | met | `signoff --only lock,design,bench`, 95e0648 |
 | model against double precision | 0.1% of the largest potential | 0.059% worst of six cases | met | `pytest model/tests`, 9600def |
 | coverage, lines / branches | 90% / 90% | top 96.9% / 91.4%; partition 99.2% / 96.2% (24 never-addressed twiddle points excluded with their reason) | met | `signoff --only coverage`, partition 8d3938e, top bba0f04 (in CI since 8d3938e) |
-| mutants, all / control | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20 (the survivor u_addr_gen.fire, argued equivalent under C-13); partition 26 of 30 and 17 of 20, the survivors argued equivalent under C-23. The bench of 90294df, with its full-rate solve length and the sin_tables case, catches the self_point and Booth digit-7 survivors (C-22) | met | top in the sign-off run at 18f95ce; partition in the sign-off run at 72992e2 |
+| mutants, all / control | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20 (the survivor u_addr_gen.fire, argued equivalent under C-13); partition 26 of 30 and 17 of 20, the survivors argued equivalent under C-23. The bench of 90294df, with its full-rate solve length and the sin_tables case, catches the self_point and Booth digit-7 survivors (C-22) | met | top in the sign-off run at 92e44ba; partition in the sign-off run at 72992e2 |
 | partition cells at first synthesis | about 26,000 | 28,708 at depth 8 with the split read path and the Booth-digit registers (31,422 before them) | nearest depth chosen at 48c43be | `make synth-partition`, 0932124 |
-| top's own cells | about 18,000 | 31,042 with the flow's mapping (buffers, scan and the 512-bit pass-through), 28,700 with buffers and ties aside (sign-off's size check); 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` at 18f95ce |
-| partition utilization at start | 52% | 52.7% of the fixed 171.8 x 141.8 um core (global placement report) | met (52 +- 1.5) | `make gpl-partition` at 8379524 |
-| outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,765 um2 | met | `signoff run` die_area_um2 (partition at 814f826 on its sixth-pass database; top fd6e787) |
+| top's own cells | about 18,000 | 31,042 with the flow's mapping (buffers, scan and the 512-bit pass-through), 28,700 with buffers and ties aside (sign-off's size check); 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` at 92e44ba (and 18f95ce) |
+| partition utilization at start | 52% | 52.5% of the fixed 171.8 x 141.8 um core (cells and macros after global placement) | met (52 +- 1.5) | `scripts/check_floorplan.py` on the ninth pass's partition (flow of 38aacf5), and in CI on 1e3ae30 |
+| outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,764 um2 | met | `signoff run` die_area_um2 goals, partition at 72992e2, top at 92e44ba |
 | placed setup slack at SS, partition | no worse than -47 ps | +0.8 ps (TNS 0) with the fanout bound | met | `make place-partition`, flow of 38aacf5 |
 | placed setup slack at SS, top | no worse than -47 ps | -0.4 ps (TNS -0.4 ps) on the ninth pass's partition views, with the fanout bound and per-load tie cells | met | `make place-top`, flow of 9e03d09; runs/2026-12-26-ninth-pass.rst |
-| scan chains | 4 per partition, 16 at the top, within 10% | partition 875 each (rebuilt at 8379524); top clk chains 2,370 to 2,614 (9.3% of the longest), each opening with the partition chains that the RTL names, and one reg_clk chain of all 71 reg_clk flops | met | `scripts/check_floorplan.py` on the globally placed databases, partition 44dd98f, top 814f826 |
+| scan chains | 4 per partition, 16 at the top, within 10% | partition 875 each (ninth pass, flow of 38aacf5); top 16 chains of 71 (the reg_clk chain) to 2,627 flops at 18f95ce; at 814f826 the clk chains were 2,370 to 2,614 (9.3% of the longest), each opening with the partition chains that the RTL names | met | `scripts/check_floorplan.py` on the globally placed databases |
 | partition routed, setup / hold | 0 / 0 | +4.0 ps at SS / +10.9 ps at FF, both modes (eighth pass: -26.1 / -6.3 ps) | met | `signoff run signoff/pse_partition.toml --record` at 72992e2 (SIGNOFF PASS); runs/2026-12-26-ninth-pass.rst |
 | partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | 29.9 ps at SS, 53.9 ps; registers 214.7 to 412.8 ps at SS (own report) | met | same run; `scripts/clock_report.py` |
 | partition power, IR drop | IR at most 0.6% (the partition's share) | 87.9 mW, 0.400% VDD and 0.401% VSS | met | same run |
@@ -77,6 +77,7 @@ DRC (563 windows), LVS and mutants pass there too (runs/2026-12-26-ninth-pass.rs
 | kit-update ECO: frozen instances unmoved | at least 90% | partition 99.97% by sign-off's goal (10 moved, 88 fill cells removed); top of 18f95ce 99.98% of cells, fill aside (12 moved; 99.57% with fill) | met (top: the stage's own count; its sign-off not run) | `signoff run signoff/pse_partition_eco.toml --record` at 318f042 (SIGNOFF PASS); the top ECO's stage report |
 | kit-update ECO: partition setup / hold | 0 / 0 | +3.6 ps at SS (-11.8 ps before the ECO's repair) / +13.0 ps at FF. The butterfly multiplier keeps +9.8 ps before repair and +11.6 ps after it (ECO stage, on its own parasitics) | met | same run; the ECO stage's report |
 | kit-update ECO: partition IR, clocks | IR at most 0.6%; port skew 46.9 ps, clock slew 60 ps | IR 0.400% VDD, 0.401% VSS; port skew 30.1 ps, clock slew 55.5 ps | met | same run |
+| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | not run on the top of 92e44ba. On the 18f95ce top (with the 4f830bb partition's ECO) the stage read setup -51.7 ps at SS (-46.0 ps before its repair), hold +6.8 ps, no banned cell | open | `make kit-eco-top` on 18f95ce; runs/2026-12-26-ninth-pass.rst |
 
 ## Layout of the repository
 
