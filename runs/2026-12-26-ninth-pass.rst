@@ -233,3 +233,12 @@ Not run
 
 Flat timing and the IR sum were not run on the 18f95ce top; their last runs stay listed in
 signoff/pending.
+
+Top ECO rows checked
+--------------------
+
+``signoff run signoff/pse_eco.toml --only equiv,rtl,clocks,crossings,slack,electrical,ir,levels``
+(commit 620a444, own ``--out``) on the ECO of the 18f95ce top, to check its pending rows: equivalence,
+the RTL check and crossings now pass (their rows are removed); setup -51.7 ps (167 endpoints), 84
+slew pins, clock slew 149.9 ps on 2 pins, IR 2.968% and the level check (the 4f830bb partition ECO's
+report) stay open. No ECO of the 92e44ba top has been made.
