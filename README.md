@@ -109,8 +109,8 @@ partition and `--only lock,design,bench,coverage,mutants` at the top; the confli
 at depths 8, 16 and 32; the model's tests; the partition flow through global placement followed by
 `signoff run --early` on its database, `scripts/check_floorplan.py` and `scripts/slvt_share.py`; and
 the top's synthesis followed by `signoff run --early` on its netlist. `.ci/run` installs what it needs
-on a fresh machine and calls it. On a clean clone of commit 1e3ae30 with an empty HOME it passed in
-9 minutes (the top's mutants are the longest part).
+on a fresh machine and calls it. On a clean clone of commit bc41cb2 with an empty HOME it passed in
+7 minutes (the top's mutants are the longest part).
 
 ## Flow
 
