@@ -91,21 +91,42 @@ puts "leaf buffers moved to their sinks: $moved"
 # array's bypass registers reached 68.2 ps of clock slew at TT (at most 60), and the last port
 # register of a 51 um leaf (xbar_out_valid, in its strip's corner) came 57.4 ps after the port
 # registers' mean at SS (at most 46.9).
+#
+# The split repeats on both halves until every leaf of four or more registers is within 50 um,
+# and the builder's dummy loads (clkload*) stay on the buffer they were sized for without
+# keeping the leaf from a split. A single split on leaves of registers only left
+# clknet_leaf_29_clk_regs as built: 15 registers and a dummy load over 43 x 36 um, one register
+# (rd_a_west_q[58]) 40 um west of the rest, which gave 65.2 ps of clock slew at TT in a clean
+# build of the partition (design review C-29).
 set split 0
 with_synchronizers_released {
+  set queue {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend queue $inst
     }
+  }
+  while {[llength $queue] > 0} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
     set net [[$inst findITerm Y] getNet]
     set sinks {}
+    set others 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isSequential]} {
         lassign [$iterm getAvgXY] found x y
         lappend sinks [list $iterm $x $y]
+      } else {
+        incr others
       }
     }
-    if {[llength $sinks] < 4 || [llength $sinks] != [llength [$net getITerms]] - 1} {
+    if {[llength $sinks] < 4 || $others > 0} {
       continue
     }
     set xs [lmap sink $sinks {lindex $sink 1}]
@@ -142,6 +163,8 @@ with_synchronizers_released {
     $buffer setLocation $far_x $far_y
     $buffer setPlacementStatus PLACED
     incr split
+    # both halves are looked at again
+    lappend queue $inst $buffer
   }
 }
 puts "long leaves split: $split"
