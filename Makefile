@@ -7,16 +7,9 @@ NUM_THREADS ?= 4
 PARTITION_THREADS ?= 4
 PARTITION_LATE_THREADS ?= 5
 TOP_THREADS ?= 8
-# The partition's timing-driven global placement is not repeatable on several threads: three runs
-# at 4 threads from one power-grid database placed 3 to 25 cells differently from each other and
-# from the signed-off partition (its tree then differed by 220 cells), while two runs on one
-# thread placed every cell alike (about 4 minutes). The top's global placement has repeated at 8.
-PARTITION_GPL_THREADS ?= 1
 partition_threads := $(PARTITION_THREADS)
-partition_gpl_threads := $(PARTITION_GPL_THREADS)
 partition_late_threads := $(PARTITION_LATE_THREADS)
 top_threads := $(TOP_THREADS)
-top_gpl_threads := $(TOP_THREADS)
 top_late_threads := $(TOP_THREADS)
 RTL ?= rtl
 SDC ?= constraints
@@ -68,7 +61,7 @@ floorplan-$(1): synth-$(1) $(4)
 	  -- $(RUN_OPENROAD) flow/power.tcl
 
 gpl-$(1): floorplan-$(1)
-	@$$($(1)_env) NUM_THREADS=$$($(1)_gpl_threads) $(STAMP) $$($(1)_dir)/4_gpl.stamp $(ENV_KEYS) --log $$($(1)_dir)/logs/4_gpl.log \
+	@$$($(1)_env) $(STAMP) $$($(1)_dir)/4_gpl.stamp $(ENV_KEYS) --log $$($(1)_dir)/logs/4_gpl.log \
 	  --inputs $$($(1)_dir)/3_power.odb $$($(1)_sdc) $(LIB) $(5) flow/lib/scan.tcl flow/global_place.tcl \
 	    flow/$(2)/setup.tcl $(wildcard flow/$(2)/fences.tcl) \
 	  --outputs $$($(1)_dir)/4_gpl.odb $$($(1)_dir)/4_gpl.rpt $$($(1)_dir)/scan_chains.txt \
