@@ -49,10 +49,21 @@ foreach {name x_min top cells} $strips {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $x_min [expr {$top + $halo_y}] $x_max $strip_north
   set group [odb::dbGroup_create $region $name]
-  # A start point that is an input port comes back as the block itself, which holds no place
-  foreach cell [lsort -unique $cells] {
+  # A start point that is an input port comes back as the block itself, which holds no place.
+  # The cells join their group in the order of their names: sta's handles are addresses, and
+  # sorted as such they gave each run its own order, in which detailed placement then placed the
+  # group's cells (3 to 25 port registers apart between runs from one power-grid database, and a
+  # clean build's tree 220 cells apart from the signed-off partition's).
+  set members [dict create]
+  foreach cell $cells {
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst ne "NULL" && [$inst getGroup] eq "NULL"} {
+    if {$inst ne "NULL"} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  foreach member [lsort [dict keys $members]] {
+    set inst [dict get $members $member]
+    if {[$inst getGroup] eq "NULL"} {
       $group addInst $inst
     }
   }
