@@ -109,10 +109,18 @@ proc fence {name cells x_min x_max y_min y_max} {
   odb::dbBox_create $region [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
     [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]
   set group [odb::dbGroup_create $region $name]
+  # In the order of the cells' names: sta's handles are addresses, so their order (and the
+  # potential bank's lsort -unique on them) changes from run to run, and detailed placement
+  # follows a group's order (the partition's port-register strips placed 3 to 25 cells apart)
+  set members [dict create]
   foreach cell $cells {
-    $group addInst [sta::sta_to_db_inst $cell]
+    set inst [sta::sta_to_db_inst $cell]
+    dict set members [$inst getName] $inst
   }
-  puts "fence $name: [llength $cells] cells"
+  foreach member [lsort [dict keys $members]] {
+    $group addInst [dict get $members $member]
+  }
+  puts "fence $name: [dict size $members] cells"
 }
 set west_bank [get_fanout -from [get_ports pass_in*] -endpoints_only -only_cells -flat]
 set east_bank [get_fanin -to [get_ports pass_out*] -startpoints_only -only_cells -flat]
