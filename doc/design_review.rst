@@ -584,3 +584,19 @@ Further findings came from the sixth pass.
        so its parasitics stay exact.
      - Ten swaps took the tenth pass's top from -15.0 to +8.4 ps, hold unchanged
        (2026-12-26-tenth-pass).
+
+   * - C-31
+     - Two builds of the partition from one power-grid database placed their port registers
+       differently: three global placement runs at 4 threads from the signed-off partition's
+       database differed from each other by 3 cells and from the signed-off placement by 25, all
+       in the port-register fence groups, and a clean build's tree then differed by 220 cells.
+       fences.tcl added each group's cells in the order of sta's handles (sorted as strings of
+       their addresses), and detailed placement places a group in that order, so each run drew its
+       own order. A one-thread run looked repeatable twice and then differed too, so the thread
+       count was not the cause (commit ea7c847, reverted in 68c54d9). The top's fences had the same
+       order (the potential bank's lsort -unique).
+     - Both levels' fences add their cells in the order of their names (commits 0ce824c and
+       e26714e).
+     - Two partition runs from one database, the flow's own build and a separate one, now place
+       every cell and stitch every chain alike (2026-12-26-eleventh-pass). The top's stage runs
+       with the change (same fence sizes); no repeat of the top's placement was compared.

@@ -29,19 +29,19 @@ pse_eco,synth_cells,33115
 pse_eco,timed_endpoints,32171
 pse_eco,wire_length_um,1.32098e+06
 pse_partition,bench_solve_cycles,35136
-pse_partition,cell_area_um2,4709.49
+pse_partition,cell_area_um2,4721.37
 pse_partition,core_area_um2,24349
 pse_partition,die_area_um2,24688.7
 pse_partition,excepted_endpoints,12
 pse_partition,exceptions,8
-pse_partition,hold_slack_ns,0.010947
+pse_partition,hold_slack_ns,0.00875
 pse_partition,max_delays_ns,10.937
 pse_partition,period_ns,0.937
-pse_partition,power_mw,87.9332
-pse_partition,setup_slack_ns,0.004023
+pse_partition,power_mw,88.0027
+pse_partition,setup_slack_ns,0.001057
 pse_partition,synth_cells,28698
 pse_partition,timed_endpoints,15912
-pse_partition,wire_length_um,313475
+pse_partition,wire_length_um,315913
 pse_partition_eco,bench_solve_cycles,35136
 pse_partition_eco,cell_area_um2,4712.24
 pse_partition_eco,core_area_um2,24349
