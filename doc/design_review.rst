@@ -562,7 +562,14 @@ Further findings came from the sixth pass.
        slew pins (worst 0.381 ns), six of them still south wires on M3 and M5 beside the
        partitions' edges, which their abstracts leave free. The whole south row is now closed below
        M7 up to 3 um short of the pin edge (commit c1f4119): at global route those wires run on M7,
-       without congestion. Not yet routed. Open (pse:electrical).
+       without congestion. Routed in the eleventh pass, they ran on M7 (rst_n's 152.2 um, 144.5 um
+       on M7) and still read 350 to 360 ps of slew at SS at their spine ends behind the BUFx2 input
+       buffers; and at a wire bound of 150 um each repair stage had stacked one more repeater at a
+       wire's spine end, where it shortens nothing, so the post-route repair changed every south
+       wire and routed rst_n's again over 503 um (-134.4 ps). With BUFx12f input buffers and a
+       200 um bound the input wires read at most 233 ps at their far ends once routed; the
+       scan_out wires (225 um, their spine driver 67 um west of the channel, the last 62 um on M2
+       in the margin) read up to 453 ps (2026-12-26-eleventh-pass). Open (pse:electrical).
    * - C-29
      - A clock leaf of the 18f95ce top (clknet_leaf_261_clk) holds 5 crossbar registers spread over
        137 um (x 584 to 721 um), and gave 122.9 ps of clock slew at TT at
@@ -573,7 +580,13 @@ Further findings came from the sixth pass.
      - Does not recur in the top rebuilt with the flow of 9e03d09 (clocks pass at 92e44ba). The
        single split stays a weakness of the tree stage, and it failed a clean build of the
        partition (clean clone of 705bd9f): clknet_leaf_29_clk_regs, a BUFx8 with 16 registers over
-       43 x 36 um, gave 65.2 ps of clock slew at TT (2026-12-26-tenth-pass). Open.
+       43 x 36 um, gave 65.2 ps of clock slew at TT (2026-12-26-tenth-pass). A dummy load on that
+       leaf kept it from the split. The partition's split now leaves dummy loads on their buffer
+       and repeats until every leaf of four or more registers is within 50 um (commit 2c0423d):
+       the partition rebuilt with it (and with C-31) reads 33.2 ps of clock slew at TT at
+       sign-off (53.9 ps before) and signs off (ec02fd2, 2026-12-26-eleventh-pass). Closed at the
+       partition; the top's tree keeps its single split at 60 um (its leaves after it span up to
+       72 um with 4 registers each and pass clocks in the tenth pass's top).
    * - C-30
      - The top's post-route repair read its paths met on its estimates and left -15.1 ps (ninth
        pass) and -15.0 ps (tenth pass, at a margin of 30 ps) once routed again. The worst net of

@@ -29,6 +29,11 @@ if {[info exists south_port_reach]} {
       if {[string match {input*} [$inst getName]] || [string match {output*} [$inst getName]]} {
         $group addInst $inst
         incr buffers
+        # An input buffer drives its wire a partition's height up the channel, where no row is
+        # left for a repeater (design review C-28)
+        if {[string match {input*} [$inst getName]] && [info exists south_input_buffer]} {
+          $inst swapMaster [[ord::get_db] findMaster $south_input_buffer]
+        }
       }
     }
   }

@@ -31,6 +31,10 @@ set die_margin 5.0
 set channel_width 10.0
 # The south ports' buffers stand in margin rows this far either side of their channel's foot
 set south_port_reach 20.0
+# and each input buffer drives its wire up the channel, about 150 um on M7 with no row for a
+# repeater on the way: BUFx2 there gave 350 to 360 ps of slew at SS at the wires' spine ends in the
+# eleventh pass's routed top (at most 320)
+set south_input_buffer BUFx12f_ASAP7_75t_R
 set spine_height 80.0
 set core_margin 1.08
 set pass_stage_distance 150.0
@@ -101,9 +105,12 @@ set clock_wire_layer M5
 # therefore aims lower. A site of padding beside each cell crashed the detailed placer in
 # checkPadding here, so there is none.
 set place_density 0.45
-# The scan and reset wires from the south pins cross a partition's height to the spine, so long
-# wires get repeaters at placement
-set max_wire_length 150
+# Long wires get repeaters at placement: without the bound a 280 um wire to scan_out[13] kept one
+# BUFx16f and 797 ps of slew. The bound stays above a south pin's climb to the spine (150 to 160 um
+# routed, up a channel without rows), since at 150 um each repair stage put one more repeater on
+# those wires at their spine end, where it shortens nothing: five in a row on rst_n in the
+# eleventh pass, whose post-route repair then routed that net again over 503 um (-134.4 ps).
+set max_wire_length 200
 # repair_design splits every signal net over 16 loads by location, as in the partition. Of the 64
 # pins over the slew limit at SS in the sign-off of the top of commit 18f95ce, 39 sat behind two
 # BUFx10 leaf nets of 40 and 63 loads.
