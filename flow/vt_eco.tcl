@@ -19,13 +19,23 @@ report_stage ${from}_read
 # Only the same cell in another Vt is allowed: each master is checked against its suffix-free name
 set block [ord::get_db_block]
 set masters [dict create]
+set connections [dict create]
+proc pin_nets {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set connections [$inst getName] [pin_nets $inst]
 }
 set_routing_adjustments [dict get {pse_partition 0.10 pse 0.25} $level]
 global_route -start_incremental
 with_synchronizers_released {
-  repair_timing -setup -sequence vt_swap -setup_margin $vt_setup_margin -repair_tns 100
+  repair_timing -setup -sequence vt_swap -setup_margin $vt_setup_margin -repair_tns 100 -skip_pin_swap
 }
 set swapped 0
 set nets {}
@@ -36,6 +46,12 @@ foreach inst [$block getInsts] {
     utl::error FLW 30 "$name was added by the Vt-swap stage"
   }
   set before [dict get $masters $name]
+  # The vt_swap sequence still swapped the inputs of 2 cells in the eleventh pass's top, which
+  # leaves those nets' wires on the other pin, so the stage skips pin swaps and stops on any
+  # changed connection
+  if {[pin_nets $inst] ne [dict get $connections $name]} {
+    utl::error FLW 33 "$name's pins changed nets in the Vt-swap stage"
+  }
   if {$master eq $before} {
     continue
   }
