@@ -43,17 +43,17 @@ pse_partition,synth_cells,28698
 pse_partition,timed_endpoints,15912
 pse_partition,wire_length_um,315913
 pse_partition_eco,bench_solve_cycles,35136
-pse_partition_eco,cell_area_um2,4712.24
+pse_partition_eco,cell_area_um2,4724.39
 pse_partition_eco,core_area_um2,24349
 pse_partition_eco,die_area_um2,24688.7
 pse_partition_eco,excepted_endpoints,12
 pse_partition_eco,exceptions,8
-pse_partition_eco,frozen_unmoved_share,0.999713
-pse_partition_eco,hold_slack_ns,0.013026
+pse_partition_eco,frozen_unmoved_share,0.999543
+pse_partition_eco,hold_slack_ns,0.014542
 pse_partition_eco,max_delays_ns,10.937
 pse_partition_eco,period_ns,0.937
-pse_partition_eco,power_mw,88.1219
-pse_partition_eco,setup_slack_ns,0.003567
+pse_partition_eco,power_mw,88.1941
+pse_partition_eco,setup_slack_ns,0.004119
 pse_partition_eco,synth_cells,28698
 pse_partition_eco,timed_endpoints,15912
-pse_partition_eco,wire_length_um,313602
+pse_partition_eco,wire_length_um,315959

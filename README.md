@@ -17,31 +17,28 @@ face the spine, which holds all of the top's logic.
 
 The partition above is the ninth pass's (171.8 x 141.8 um core, built with the flow of commit 38aacf5).
 
-**Status: the partition is signed off; the top is not.** `signoff run signoff/pse_partition.toml
---record` on the ninth pass's partition gives **SIGNOFF PASS** (28 checks, none open; commit 72992e2,
-runs/2026-12-26-ninth-pass.rst): setup +4.0 ps at SS, hold +10.9 ps at FF, port-register skew
-29.9 ps, clock slew 53.9 ps, IR 0.400%, 87.9 mW. Its kit-update ECO gives **SIGNOFF PASS** too
-(`signoff/pse_partition_eco.toml`, 29 checks, commit 318f042): no banned cell, 99.97% of frozen
-instances unmoved, setup +3.6 ps, hold +13.0 ps. The top has no SIGNOFF PASS, and release 1.0 has
-not been made.
+**Status: the partition is signed off on a repeatable build; the top is not.** `make gds-partition
+views-partition` with the flow of commit 0ce824c, followed by `signoff run signoff/pse_partition.toml
+--record` at ec02fd2, gives **SIGNOFF PASS** (28 checks, none open; runs/2026-12-26-eleventh-pass.rst):
+setup +1.1 ps at SS, hold +8.8 ps at FF, port-register skew 31.0 ps, clock slew 33.2 ps at TT, IR
+0.400% and 0.401%, 88.0 mW. Two changes made that build repeatable and its tree sound: the
+port-register fence groups take their cells in the order of their names, where the order of sta's
+handles (addresses) gave each run its own detailed placement (design review C-31), and the tree stage
+splits long clock leaves until every leaf is within 50 um (C-29; the clean build of 705bd9f had
+failed on 65.2 ps of clock slew). The ninth pass's partition (72992e2) had signed off too, and its
+kit-update ECO gives **SIGNOFF PASS** (`signoff/pse_partition_eco.toml`, commit 318f042); the
+ECO of the new build gives **SIGNOFF PASS** as well (29 checks at commit cf54fd8: no banned cell, 99.95% of frozen
+instances unmoved, setup +4.1 ps, hold +14.5 ps). The top has no SIGNOFF PASS, and release 1.0 has not been made.
 
 The tenth pass (runs/2026-12-26-tenth-pass.rst) closed the top's IR drop and setup. Its sign-off
-(`signoff run signoff/pse.toml --record` at commit 4f0c05d) passes slack (setup +8.8 ps at SS,
-hold +5.4 ps at FF, both modes), IR (1.45% on VDD, 1.72% on VSS, at most 1.9%; 2.95% and 2.90% in
-the ninth pass), the clock checks, parasitics, equivalence and the gate-level runs; it fails on 9
-pins over the slew limit (worst 0.381 ns), six of them the south pins' wires. IR came down with a
-denser top grid, the bump columns moved and two M9 straps under each bump pad (commit 705bd9f,
-design review C-9). Setup came from a Vt-swap stage after the post-route repair, which changes no
-wire but the swapped cells' own (commits af037ff and 4f0c05d, C-30). The south pins' wires still
-climbed on M3 and M5 beside the partitions' edges; closing the whole south row below M7 for the
-global router (commit c1f4119) puts them on M7 at global route, and the top has not yet been
-routed with it (C-28).
-
-A clean build of the partition (a clean clone of 705bd9f, `make signoff`) came out different from
-the signed-off one at the same thread counts, and its sign-off failed only on clock slew (65.2 ps
-at TT on one pin, at most 60 ps) on a leaf that the tree stage's single split left whole (C-29).
-So no clean `make signoff` passes yet, and the partition's tree stage needs the repeated split
-before release.
+(`signoff run signoff/pse.toml --record` at commit 4f0c05d, on the ninth pass's partition) passes
+slack (setup +8.8 ps at SS, hold +5.4 ps at FF, both modes), IR (1.45% on VDD, 1.72% on VSS, at
+most 1.9%), the clock checks, parasitics, equivalence and the gate-level runs; it fails on 9 pins
+over the slew limit (worst 0.381 ns), six of them the south pins' wires, and its DRC was not run to
+the end. The eleventh pass routed the top with the south row closed below M7 (c1f4119): the south
+wires ran on M7 but still broke the slew limit behind their BUFx2 input buffers, and the post-route
+repair, which found a repeater stacked at each wire's spine end by every earlier repair, routed the
+reset wire again over 503 um (-134.4 ps), so that run stopped. TOP_S12_STATUS
 
 ## Targets and measured results
 
@@ -59,23 +56,23 @@ before release.
 | placed setup slack at SS, partition | no worse than -47 ps | +0.8 ps (TNS 0) with the fanout bound | met | `make place-partition`, flow of 38aacf5 |
 | placed setup slack at SS, top | no worse than -47 ps | -0.4 ps (TNS -0.4 ps) on the ninth pass's partition views, with the fanout bound and per-load tie cells | met | `make place-top`, flow of 9e03d09; runs/2026-12-26-ninth-pass.rst |
 | scan chains | 4 per partition, 16 at the top, within 10% | partition 875 each (ninth pass, flow of 38aacf5); top 16 chains of 71 (the reg_clk chain) to 2,627 flops at 18f95ce; at 814f826 the clk chains were 2,370 to 2,614 (9.3% of the longest), each opening with the partition chains that the RTL names | met | `scripts/check_floorplan.py` on the globally placed databases |
-| partition routed, setup / hold | 0 / 0 | +4.0 ps at SS / +10.9 ps at FF, both modes (eighth pass: -26.1 / -6.3 ps) | met | `signoff run signoff/pse_partition.toml --record` at 72992e2 (SIGNOFF PASS); runs/2026-12-26-ninth-pass.rst |
-| partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | 29.9 ps at SS, 53.9 ps; registers 214.7 to 412.8 ps at SS (own report) | met | same run; `scripts/clock_report.py` |
-| partition power, IR drop | IR at most 0.6% (the partition's share) | 87.9 mW, 0.400% VDD and 0.401% VSS | met | same run |
+| partition routed, setup / hold | 0 / 0 | +1.1 ps at SS / +8.8 ps at FF, both modes (ninth pass +4.0 / +10.9 ps; eighth pass: -26.1 / -6.3 ps) | met | `signoff run signoff/pse_partition.toml --record` at ec02fd2 on the build of 0ce824c (SIGNOFF PASS); runs/2026-12-26-eleventh-pass.rst |
+| partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | 31.0 ps at SS, 33.2 ps (ninth pass 29.9 ps, 53.9 ps) | met | same run |
+| partition power, IR drop | IR at most 0.6% (the partition's share) | 88.0 mW, 0.400% VDD and 0.401% VSS | met | same run |
 | partition DRC, LVS, routing, RTL check | clean | DRC, LVS, routing (0 router markers), electrical and the RTL check pass | met | same run |
 | partition gate-level runs | every run from every start | both netlists pass every run | met | same run |
-| SLVT share | at most 25% | partition 3.2% (1,112 of 34,891 cells), top 2.5% (1,267 of 50,811, final of the tenth pass, after its Vt swaps) | met | `scripts/slvt_share.py` on the ninth pass's partition and the tenth pass's top (4f0c05d) |
-| scan shift through every chain | every chain | partition 4 of 4 (routed, ninth pass); top 16 of 16 on the routed top of 18f95ce, the partitions' chains included | met | `scripts/scan_shift_sim.py`; runs/2026-12-26-ninth-pass.rst |
+| SLVT share | at most 25% | partition 3.2% (1,115 of 35,038 cells, the build of 0ce824c; 1,112 of 34,891 in the ninth pass), top 2.5% (1,267 of 50,811, final of the tenth pass, after its Vt swaps) | met | `scripts/slvt_share.py` on the ninth pass's partition and the tenth pass's top (4f0c05d) |
+| scan shift through every chain | every chain | partition 4 of 4 (routed, ninth pass, and the build of 0ce824c); top 16 of 16 on the routed top of 18f95ce, the partitions' chains included | met | `scripts/scan_shift_sim.py`; runs/2026-12-26-ninth-pass.rst |
 | top DRC, LVS, routing, gate-level runs | clean, every run | LVS, routing and every gate-level run pass; 9 pins over the slew limit at SS (worst 0.381 ns: 6 on the south pins' wires, C-28; 26 at 92e44ba, 64 at 18f95ce). The first run of the Vt-swap stage left 38 nets open (parasitics, LVS and routing failed at af037ff); the stage now routes them again. DRC did not finish (stopped at 189 of 563 windows), so the new grid has no DRC result; DRC passed at 92e44ba on the old grid | open (slew, DRC not run to the end) | `signoff run signoff/pse.toml --record` at 4f0c05d; runs/2026-12-26-tenth-pass.rst |
 | four-state outputs after reset | no unknown control output | all known in 441 cycles | met | `scripts/four_state_sim.sh`, 5404eec (RTL of ea95281) |
 | top routed, setup / hold | 0 / 0 | +8.8 ps at SS / +5.4 ps at FF, both modes (ninth pass: -15.1 ps; fourth pass: -191.6 ps) | met | `signoff run signoff/pse.toml --record` at 4f0c05d (slack passes; the run was stopped in DRC) |
 | top clocks | port skew 46.9 ps, clock slew 60 ps at TT | both pass at 4f0c05d and at 92e44ba (at 18f95ce clock slew read 122.9 ps on 2 pins, C-29); registers 178.8 to 539.9 ps, the partitions' clock pins 178.8 to 289.5 ps at SS (own report, 18f95ce; not rerun on the tenth pass's top) | met | `signoff run signoff/pse.toml --record` at 4f0c05d (stopped in DRC); `scripts/clock_report.py` at 18f95ce |
 | top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 1.45% VDD, 1.72% VSS (2.95% and 2.90% at 92e44ba); 2.12% added with the signed-off partition's 0.401% | met | `signoff run signoff/pse.toml --record` at 4f0c05d (af037ff read the same); the sum by hand (`scripts/ir_flat_sum.py` not yet run on these runs) |
 | flat timing, all eight partitions | 0 | func setup -50.0 ps at SS on input-port paths that the top's sign-off passes (their delays count from the mean clock arrival over the flat netlist's registers, partitions included); hold -4.2 ps at FF in both modes on one path from the crossbar into u_part3 (the partition's view reads it met); both scan_in cuts' proofs hold | open | `scripts/flat_timing.sh` on the sign-off runs of 4f0c05d (top) and 72992e2 (partition) |
-| kit-update ECO: banned cells | none in any netlist | 0 in the ECO of the signed-off partition (38 INVx1 SLVT swapped) and 0 in the ECO of the 18f95ce top (67 swapped) with the 4f830bb partition's ECO inside, partitions counted inside the top | met | `scripts/banned_cells.py` on both; the ECO stages' own counts; runs/2026-12-26-ninth-pass.rst |
-| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.97% by sign-off's goal (10 moved, 88 fill cells removed); top of 18f95ce 99.98% of cells, fill aside (12 moved; 99.57% with fill) | met (top: the stage's own count; its sign-off not run) | `signoff run signoff/pse_partition_eco.toml --record` at 318f042 (SIGNOFF PASS); the top ECO's stage report |
-| kit-update ECO: partition setup / hold | 0 / 0 | +3.6 ps at SS (-11.8 ps before the ECO's repair) / +13.0 ps at FF. The butterfly multiplier keeps +9.8 ps before repair and +11.6 ps after it (ECO stage, on its own parasitics) | met | same run; the ECO stage's report |
-| kit-update ECO: partition IR, clocks | IR at most 0.6%; port skew 46.9 ps, clock slew 60 ps | IR 0.400% VDD, 0.401% VSS; port skew 30.1 ps, clock slew 55.5 ps | met | same run |
+| kit-update ECO: banned cells | none in any netlist | 0 in the ECO of the partition built at 0ce824c (36 INVx1 SLVT swapped) and of the ninth pass's partition (38); 0 in the ECO of the 18f95ce top (67 swapped) with the 4f830bb partition's ECO inside, partitions counted inside the top | met (top: on the 18f95ce top only) | `scripts/banned_cells.py`; the ECO stages' own counts; runs/2026-12-26-eleventh-pass.rst and 2026-12-26-ninth-pass.rst |
+| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.95% by sign-off's goal on the build of 0ce824c (16 moved, 98 fill cells removed; 99.97% in the ninth pass); top of 18f95ce 99.98% of cells, fill aside (12 moved; 99.57% with fill) | met (top: the stage's own count; its sign-off not run) | `signoff run signoff/pse_partition_eco.toml --record` at cf54fd8 (SIGNOFF PASS); the top ECO's stage report |
+| kit-update ECO: partition setup / hold | 0 / 0 | +4.1 ps at SS (-10.7 ps before the ECO's repair) / +14.5 ps at FF. The butterfly multiplier keeps +4.4 ps before repair and +9.5 ps after it (ECO stage, on its own parasitics) | met | same run; the ECO stage's report |
+| kit-update ECO: partition IR, clocks | IR at most 0.6%; port skew 46.9 ps, clock slew 60 ps | IR 0.400% VDD, 0.402% VSS; port skew 31.5 ps, clock slew 34.3 ps | met | same run |
 | kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | not run on the top of 92e44ba or on the tenth pass's top (started on the build with 38 open nets and stopped). On the 18f95ce top (with the 4f830bb partition's ECO) the stage read setup -51.7 ps at SS (-46.0 ps before its repair), hold +6.8 ps, no banned cell | open | `make kit-eco-top` on 18f95ce; runs/2026-12-26-ninth-pass.rst |
 
 ## Layout of the repository
@@ -132,12 +129,11 @@ own extraction, which routes only the swapped cells' nets again.
 Each stage repeats only when the content of its inputs changed. The thread counts are pinned per
 level and stage in the Makefile (`PARTITION_THREADS` 4 up to routing and `PARTITION_LATE_THREADS`
 5 from the post-route repair on, as the signed-off partition was built; `TOP_THREADS` 8), since
-routing and repair results follow them. They do not make a clean build repeat the signed-off
-partition exactly: a clean clone of commit 705bd9f placed the partition's cells 0.4 um apart in
-total displacement at its global placement stage (15,695.3 against 15,695.7 um), with the same
-netlist, floorplan and thread count, and its clock tree then differed by 220 cells. A rerun of that
-stage from the signed-off partition's power-grid database repeated the signed-off placement, so the
-inputs are not the cause. Each clean build is therefore signed off on its own. `make place-top VIEW_STAGE=5_place` starts the top from
+routing and repair results follow them. Until commit 0ce824c the partition's global placement
+stage did not repeat: its fence groups took their cells in the order of sta's handles, which are
+addresses, and runs from one database placed 3 to 25 port registers apart (design review C-31).
+Two runs with the groups in name order placed every cell alike; the top's fences take the same
+order since e26714e, and no two top placements have been compared since. `make place-top VIEW_STAGE=5_place` starts the top from
 the placed partition's views.
 
 The project's own checks, run by `make signoff` (targets in `mk/signoff.mk`):
