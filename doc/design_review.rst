@@ -569,7 +569,9 @@ Further findings came from the sixth pass.
        wire and routed rst_n's again over 503 um (-134.4 ps). With BUFx12f input buffers and a
        200 um bound the input wires read at most 233 ps at their far ends once routed; the
        scan_out wires (225 um, their spine driver 67 um west of the channel, the last 62 um on M2
-       in the margin) read up to 453 ps (2026-12-26-eleventh-pass). Open (pse:electrical).
+       in the margin) read up to 453 ps, and at sign-off 3 pins stay over (0.401 ns at the
+       scan_out[6] buffer, 0.395 ns at scan_out[4]'s, 0.321 ns at place23487;
+       2026-12-26-eleventh-pass). Open (pse:electrical).
    * - C-29
      - A clock leaf of the 18f95ce top (clknet_leaf_261_clk) holds 5 crossbar registers spread over
        137 um (x 584 to 721 um), and gave 122.9 ps of clock slew at TT at
@@ -596,7 +598,11 @@ Further findings came from the sixth pass.
        repair by Vt swaps alone on the routed database's own extraction, which changes no wire,
        so its parasitics stay exact.
      - Ten swaps took the tenth pass's top from -15.0 to +8.4 ps, hold unchanged
-       (2026-12-26-tenth-pass).
+       (2026-12-26-tenth-pass). In the eleventh pass the stage's repair also swapped the inputs of
+       two cells, whose nets it would not have routed again; it now skips pin swaps and stops on a
+       changed pin connection (FLW-33, seen to stop a copy that allows them). 49 swaps took that
+       top from -35.2 to -10.0 ps on the stage's parasitics, and sign-off read +5.0 ps on the final
+       extraction (2026-12-26-eleventh-pass).
 
    * - C-31
      - Two builds of the partition from one power-grid database placed their port registers

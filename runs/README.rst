@@ -122,6 +122,21 @@ top         sign-off   af037ff      8.8       0          5.4        --         0
 top         sign-off   4f0c05d      8.8       0          5.4        --         0         2.2%  7,651 um2    2026-12-26-tenth-pass (FAIL: 9 slew pins; IR 1.45%/1.72%)
 top         grt        c1f4119      -79.2     -7,805     -11.2      --         not run   1.5%  --           2026-12-26-tenth-pass (south row closed below M7; trial from the 705bd9f tree)
 partition   sign-off   705bd9f (8)  2.1       0          12.6       --         0         --    4,728 um2    2026-12-26-tenth-pass (clean clone; FAIL: clock slew 65.2 ps)
+partition   clock tree 0ce824c (8)  -39.7     -1,892     -1.1       --         not run   2.2%  4,647 um2    2026-12-26-eleventh-pass (repeated leaf split: 7 splits)
+partition   routed     0ce824c (8)  -14.9     -1,152     2.1        --         0         3.0%  4,707 um2    2026-12-26-eleventh-pass (27 min)
+partition   eco        0ce824c (8)  1.1       0          8.8        --         0         3.2%  4,721 um2    2026-12-26-eleventh-pass (35,038 cells)
+partition   sign-off   0ce824c (8)  1.1       0          8.8        --         0         3.2%  4,721 um2    2026-12-26-eleventh-pass (FAIL only on the stale pending row pse_partition:clocks)
+partition   sign-off   ec02fd2 (8)  1.1       0          8.8        --         0         3.2%  4,721 um2    2026-12-26-eleventh-pass (SIGNOFF PASS; clock slew 33.2 ps)
+partition   kit ECO    ec02fd2 (8)  4.1       0          14.5       --         0         3.0%  4,724 um2    2026-12-26-eleventh-pass (36 swapped, 99.89% unmoved with fill, 99.96% without)
+partition   ECO s-off  cf54fd8 (8)  4.1       0          14.5       --         0         --    4,724 um2    2026-12-26-eleventh-pass (SIGNOFF PASS pse_partition_eco, 99.95% unmoved)
+top         routed     97070fa      -38.3     -914       6.5        --         0         1.9%  7,574 um2    2026-12-26-eleventh-pass (south row closed, from the 705bd9f tree; 40 min)
+top         eco        97070fa      -134.4    -137       8.3        --         0         2.6%  7,636 um2    2026-12-26-eleventh-pass (rst_n routed again over 503 um; Vt stage stopped by FLW-0031)
+top         gpl        25c831a      -301.5    -70,142    2.3        0.0931     not run   0.0%  6,019 um2    2026-12-26-eleventh-pass (BUFx12f south inputs, 200 um wire bound)
+top         grt        25c831a      -124.5    -11,844    -13.0      --         not run   1.8%  7,387 um2    2026-12-26-eleventh-pass
+top         routed     25c831a      -59.5     -1,847     -17.5      --         0         2.1%  7,556 um2    2026-12-26-eleventh-pass (42 min; input wires at most 233 ps)
+top         eco        25c831a      -35.2     -345       4.1        --         0         2.6%  7,638 um2    2026-12-26-eleventh-pass (3 slew pins, 1,647 nets changed)
+top         vt         e4739b3      -10.0     -15        0.5        --         0         2.7%  7,638 um2    2026-12-26-eleventh-pass (49 Vt swaps, no pin swaps; the first run, with 2 pin swaps, stopped)
+top         sign-off   e4739b3      5.0       0          4.1        --         0         2.7%  7,638 um2    2026-12-26-eleventh-pass (--only, all but DRC; OPEN: 3 slew pins; IR 1.45%/1.72%)
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
 
 Hold figures of placed rows are before the clock tree and before hold repair. Sign-off rows give the

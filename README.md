@@ -8,14 +8,14 @@ its Green's factor, transforms back and streams out 16,384 potentials in 35,136 
 
 ![Routed top: eight partitions (violet) in two rows, the spine's logic (blue) and flops (orange)](doc/images/pse_top_routed.png)
 
-The routed top above (729.2 x 373.4 um core) is the tenth pass's: the flow of commit 705bd9f up
-to its post-route repair and the Vt-swap stage of commit 4f0c05d, on the views of the signed-off
-partition, drawn by `scripts/layout_picture.py` from its final database. The partitions' pins
-face the spine, which holds all of the top's logic.
+The routed top above (729.2 x 373.4 um core) is the eleventh pass's: the flow of commit e4739b3
+from its floorplan, on the views of the ninth pass's signed-off partition, drawn by
+`scripts/layout_picture.py` from its final database. The partitions' pins face the spine, which
+holds all of the top's logic.
 
 ![Routed partition: SRAM columns (green), logic (blue) and flops (orange), pins on the north edge](doc/images/pse_partition_routed.png)
 
-The partition above is the ninth pass's (171.8 x 141.8 um core, built with the flow of commit 38aacf5).
+The partition above is the eleventh pass's (171.8 x 141.8 um core, built by make with the flow of commit 0ce824c).
 
 **Status: the partition is signed off on a repeatable build; the top is not.** `make gds-partition
 views-partition` with the flow of commit 0ce824c, followed by `signoff run signoff/pse_partition.toml
@@ -38,7 +38,14 @@ over the slew limit (worst 0.381 ns), six of them the south pins' wires, and its
 the end. The eleventh pass routed the top with the south row closed below M7 (c1f4119): the south
 wires ran on M7 but still broke the slew limit behind their BUFx2 input buffers, and the post-route
 repair, which found a repeater stacked at each wire's spine end by every earlier repair, routed the
-reset wire again over 503 um (-134.4 ps), so that run stopped. TOP_S12_STATUS
+reset wire again over 503 um (-134.4 ps), so that run stopped. Each south port now has a BUFx12f input buffer and repair's wire bound is
+200 um, above a south pin's climb (commit 25c831a), and the Vt-swap stage no longer swaps pins,
+whose nets it would not route again (e4739b3). The top rebuilt from its floorplan with that flow
+passes every check of `signoff run signoff/pse.toml --only` (all but DRC) at e4739b3 except
+electrical: setup +5.0 ps at SS, hold +4.1 ps at FF, port skew 44.7 ps, clock slew 59.2 ps, IR
+1.45% and 1.72%, 735.9 mW, LVS and routing; 3 pins over the slew limit (worst 0.401 ns), two of
+them the scan_out wires from spine drivers 67 um west of their channel (design review C-28). DRC
+on the new grid has still not been run to the end at the top.
 
 ## Targets and measured results
 
@@ -61,19 +68,19 @@ reset wire again over 503 um (-134.4 ps), so that run stopped. TOP_S12_STATUS
 | partition power, IR drop | IR at most 0.6% (the partition's share) | 88.0 mW, 0.400% VDD and 0.401% VSS | met | same run |
 | partition DRC, LVS, routing, RTL check | clean | DRC, LVS, routing (0 router markers), electrical and the RTL check pass | met | same run |
 | partition gate-level runs | every run from every start | both netlists pass every run | met | same run |
-| SLVT share | at most 25% | partition 3.2% (1,115 of 35,038 cells, the build of 0ce824c; 1,112 of 34,891 in the ninth pass), top 2.5% (1,267 of 50,811, final of the tenth pass, after its Vt swaps) | met | `scripts/slvt_share.py` on the ninth pass's partition and the tenth pass's top (4f0c05d) |
-| scan shift through every chain | every chain | partition 4 of 4 (routed, ninth pass, and the build of 0ce824c); top 16 of 16 on the routed top of 18f95ce, the partitions' chains included | met | `scripts/scan_shift_sim.py`; runs/2026-12-26-ninth-pass.rst |
-| top DRC, LVS, routing, gate-level runs | clean, every run | LVS, routing and every gate-level run pass; 9 pins over the slew limit at SS (worst 0.381 ns: 6 on the south pins' wires, C-28; 26 at 92e44ba, 64 at 18f95ce). The first run of the Vt-swap stage left 38 nets open (parasitics, LVS and routing failed at af037ff); the stage now routes them again. DRC did not finish (stopped at 189 of 563 windows), so the new grid has no DRC result; DRC passed at 92e44ba on the old grid | open (slew, DRC not run to the end) | `signoff run signoff/pse.toml --record` at 4f0c05d; runs/2026-12-26-tenth-pass.rst |
+| SLVT share | at most 25% | partition 3.2% (1,115 of 35,038 cells, the build of 0ce824c; 1,112 of 34,891 in the ninth pass), top 2.7% (1,379 of 50,248, final of the eleventh pass, after its Vt swaps; 2.5% in the tenth) | met | `scripts/slvt_share.py` on the ninth pass's partition and the tenth pass's top (4f0c05d) |
+| scan shift through every chain | every chain | partition 4 of 4 (routed, ninth pass, and the build of 0ce824c); top 16 of 16 on the routed tops of 18f95ce and e4739b3, the partitions' chains included | met | `scripts/scan_shift_sim.py`; runs/2026-12-26-ninth-pass.rst |
+| top DRC, LVS, routing, gate-level runs | clean, every run | LVS, routing and every gate-level run pass; 3 pins over the slew limit at SS (worst 0.401 ns, two scan_out wires; 9 at 4f0c05d, 26 at 92e44ba, 64 at 18f95ce). DRC not run on the top of the new grid (the tenth pass's run stopped at 189 of 563 windows); DRC passed at 92e44ba on the old grid | open (slew, DRC not run) | `signoff run signoff/pse.toml --only` (all but DRC) at e4739b3; runs/2026-12-26-eleventh-pass.rst |
 | four-state outputs after reset | no unknown control output | all known in 441 cycles | met | `scripts/four_state_sim.sh`, 5404eec (RTL of ea95281) |
-| top routed, setup / hold | 0 / 0 | +8.8 ps at SS / +5.4 ps at FF, both modes (ninth pass: -15.1 ps; fourth pass: -191.6 ps) | met | `signoff run signoff/pse.toml --record` at 4f0c05d (slack passes; the run was stopped in DRC) |
-| top clocks | port skew 46.9 ps, clock slew 60 ps at TT | both pass at 4f0c05d and at 92e44ba (at 18f95ce clock slew read 122.9 ps on 2 pins, C-29); registers 178.8 to 539.9 ps, the partitions' clock pins 178.8 to 289.5 ps at SS (own report, 18f95ce; not rerun on the tenth pass's top) | met | `signoff run signoff/pse.toml --record` at 4f0c05d (stopped in DRC); `scripts/clock_report.py` at 18f95ce |
-| top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 1.45% VDD, 1.72% VSS (2.95% and 2.90% at 92e44ba); 2.12% added with the signed-off partition's 0.401% | met | `signoff run signoff/pse.toml --record` at 4f0c05d (af037ff read the same); the sum by hand (`scripts/ir_flat_sum.py` not yet run on these runs) |
-| flat timing, all eight partitions | 0 | func setup -50.0 ps at SS on input-port paths that the top's sign-off passes (their delays count from the mean clock arrival over the flat netlist's registers, partitions included); hold -4.2 ps at FF in both modes on one path from the crossbar into u_part3 (the partition's view reads it met); both scan_in cuts' proofs hold | open | `scripts/flat_timing.sh` on the sign-off runs of 4f0c05d (top) and 72992e2 (partition) |
+| top routed, setup / hold | 0 / 0 | +5.0 ps at SS / +4.1 ps at FF, both modes (tenth pass +8.8 / +5.4 ps; ninth pass: -15.1 ps; fourth pass: -191.6 ps) | met | `signoff run signoff/pse.toml --only` at e4739b3 (no sign-off: DRC not run) |
+| top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 44.7 ps at SS, 59.2 ps (both pass, with little to spare); registers 191.3 to 545.9 ps, the partitions' clock pins 191.3 to 303.5 ps at SS (own report) | met | same run; `scripts/clock_report.py` on the same top |
+| top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 1.452% VDD, 1.725% VSS (2.95% and 2.90% at 92e44ba); 2.126% added with the partition's 0.401% | met | `signoff run signoff/pse.toml --only` at e4739b3; `scripts/ir_flat_sum.py` on that run's and the ninth pass's partition's report.json |
+| flat timing, all eight partitions | 0 | func setup -60.3 ps at SS on input-port paths that the top's sign-off passes (their delays count from the mean clock arrival over the flat netlist's registers, partitions included); hold -3.6 ps at FF in both modes on paths from the crossbar into u_part0 (the partition's view reads them met); both scan_in cuts' proofs hold | open | `scripts/flat_timing.sh` on the sign-off runs of e4739b3 (top, --only) and 72992e2 (partition) |
 | kit-update ECO: banned cells | none in any netlist | 0 in the ECO of the partition built at 0ce824c (36 INVx1 SLVT swapped) and of the ninth pass's partition (38); 0 in the ECO of the 18f95ce top (67 swapped) with the 4f830bb partition's ECO inside, partitions counted inside the top | met (top: on the 18f95ce top only) | `scripts/banned_cells.py`; the ECO stages' own counts; runs/2026-12-26-eleventh-pass.rst and 2026-12-26-ninth-pass.rst |
 | kit-update ECO: frozen instances unmoved | at least 90% | partition 99.95% by sign-off's goal on the build of 0ce824c (16 moved, 98 fill cells removed; 99.97% in the ninth pass); top of 18f95ce 99.98% of cells, fill aside (12 moved; 99.57% with fill) | met (top: the stage's own count; its sign-off not run) | `signoff run signoff/pse_partition_eco.toml --record` at cf54fd8 (SIGNOFF PASS); the top ECO's stage report |
 | kit-update ECO: partition setup / hold | 0 / 0 | +4.1 ps at SS (-10.7 ps before the ECO's repair) / +14.5 ps at FF. The butterfly multiplier keeps +4.4 ps before repair and +9.5 ps after it (ECO stage, on its own parasitics) | met | same run; the ECO stage's report |
 | kit-update ECO: partition IR, clocks | IR at most 0.6%; port skew 46.9 ps, clock slew 60 ps | IR 0.400% VDD, 0.402% VSS; port skew 31.5 ps, clock slew 34.3 ps | met | same run |
-| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | not run on the top of 92e44ba or on the tenth pass's top (started on the build with 38 open nets and stopped). On the 18f95ce top (with the 4f830bb partition's ECO) the stage read setup -51.7 ps at SS (-46.0 ps before its repair), hold +6.8 ps, no banned cell | open | `make kit-eco-top` on 18f95ce; runs/2026-12-26-ninth-pass.rst |
+| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | not run on the top of 92e44ba or on the tenth or eleventh pass's top (on the tenth it was started on the build with 38 open nets and stopped). On the 18f95ce top (with the 4f830bb partition's ECO) the stage read setup -51.7 ps at SS (-46.0 ps before its repair), hold +6.8 ps, no banned cell | open | `make kit-eco-top` on 18f95ce; runs/2026-12-26-ninth-pass.rst |
 
 ## Layout of the repository
 
