@@ -112,9 +112,8 @@ partition and `--only lock,design,bench,coverage,mutants` at the top; the confli
 at depths 8, 16 and 32; the model's tests; the partition flow through global placement followed by
 `signoff run --early` on its database, `scripts/check_floorplan.py` and `scripts/slvt_share.py`; and
 the top's synthesis followed by `signoff run --early` on its netlist. `.ci/run` installs what it needs
-on a fresh machine and calls it. On a clean clone of commit bc0d24c with an empty HOME it passed in
-about 10 minutes (22 minutes at d5aa1b5 beside two sign-off runs; the top's mutants are the longest
-part).
+on a fresh machine and calls it. On a clean clone of commit f1fb22b with an empty HOME it passed in 498 s (the top's mutants are the
+longest part).
 
 ## Flow
 
