@@ -1,5 +1,6 @@
 # Clock tree stage: tree, propagated clocks, setup and hold repair
 source flow/lib/flow.tcl
+source flow/lib/repair.tcl
 
 open_stage 5_place
 estimate_parasitics -placement
@@ -30,7 +31,7 @@ foreach sdc [list $sdc_shift $sdc_func] {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   with_synchronizers_released {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold
   }
 }
 detailed_placement

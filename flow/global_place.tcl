@@ -61,6 +61,74 @@ if {[info exists scan_block_chains]} {
   set chains [stitch_scan_chains $scan_chains $scan_stripe]
 }
 
+# South output heads
+# Each south output's spine-side driver is a buffer fenced at the head of its channel, so that the
+# net down the channel (about 150 um, on M7 past the closed partition rows) is the whole of its last
+# net. Left to repair_design, the last spine repeater of scan_out[4] and scan_out[6] stood 40 to
+# 60 um west of the channel in the twelfth pass's routed top, and its 225 um wire read 0.395 and
+# 0.401 ns of slew at SS at the margin buffer's input (at most 0.320). The heads are inserted after
+# the scan chains are stitched, since stitching gives scan_out its driver.
+if {[info exists south_port_reach]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spine_floor {}
+  set row_height 0
+  foreach row [$block getRows] {
+    if {[string match south_row_* [$row getName]]} {
+      continue
+    }
+    set box [$row getBBox]
+    if {$spine_floor eq "" || [$box yMin] < $spine_floor} {
+      set spine_floor [$box yMin]
+      set row_height [expr {[$box yMax] - [$box yMin]}]
+    }
+  }
+  set head_master [[ord::get_db] findMaster $south_head_buffer]
+  set region [odb::dbRegion_create $block south_heads]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region south_heads]
+  set reach [expr {round($south_head_reach * $dbu)}]
+  set head_top [expr {$spine_floor + $south_head_rows * $row_height}]
+  set feet {}
+  set heads 0
+  foreach port [ports_by_name {rst_n reg_* scan_* test_mode}] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set foot [expr {([$box xMin] + [$box xMax]) / 2}]
+    # The net into the margin's port buffer, or the port's own net where stitching drives it
+    set net [$bterm getNet]
+    set kept {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match output* [[$iterm getInst] getName]]} {
+        set kept [[$iterm getInst] findITerm A]
+        set net [$kept getNet]
+      }
+    }
+    set feeder [odb::dbNet_create $block south_head_net_$heads]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $kept} {
+        $iterm disconnect
+        $iterm connect $feeder
+      }
+    }
+    set head [odb::dbInst_create $block $head_master south_head_$heads]
+    [$head findITerm A] connect $feeder
+    [$head findITerm Y] connect $net
+    $head setLocation [expr {$foot - [[$head getMaster] getWidth] / 2}] $spine_floor
+    $head setPlacementStatus PLACED
+    $group addInst $head
+    dict set feet $foot 1
+    incr heads
+  }
+  foreach foot [dict keys $feet] {
+    odb::dbBox_create $region [expr {$foot - $reach}] $spine_floor [expr {$foot + $reach}] $head_top
+  }
+  puts "south output heads: $heads at [dict size $feet] channels"
+}
+
 estimate_parasitics -placement
 save_stage 4_gpl
 report_stage 4_gpl [concat [list "overflow $overflow"] $chains]

@@ -82,7 +82,18 @@ for mode in func shift; do
     [ $corner = fast ] && spef=FF.spef
     mkdir -p "$out/$mode/$corner"
     rm -f "$out/$mode/$corner/summary.txt"
-    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$out/$mode/$corner \
+    # A sign-off run's timing rows give the top's port-budget references (flat_timing.tcl)
+    reference=
+    case $top in
+      "$out"/estimate/*) ;;
+      *)
+        reference=$top/timing/$mode/$([ $corner = fast ] && echo FF || echo SS)/sta.tsv
+        if [ ! -r "$reference" ]; then
+          echo "FAIL  flat_timing: cannot run: $reference is missing"
+          exit 1
+        fi ;;
+    esac
+    ${reference:+env FLAT_REFERENCE_TSV=$reference} FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$out/$mode/$corner \
       FLAT_TOP_NETLIST=$top/layout/final.v FLAT_PARTITION_NETLIST=$partition/layout/final.v \
       FLAT_TOP_SPEF=$top/parasitics/$spef FLAT_PARTITION_SPEF=$partition/parasitics/$spef \
       timeout 3600 sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$out/$mode/$corner/sta.log" 2>&1 &

@@ -61,6 +61,54 @@ foreach partition $partitions {
   read_parasitics $::env(FLAT_PARTITION_SPEF) -path [get_full_name $partition]
 }
 
+# Port budgets
+# The SDC counts port budgets from the register nearest the mean clock arrival (at_mean_arrival
+# of the sign-off's SDC helpers). At the top that mean is over the top's own registers, while in
+# the flat netlist it would count the partitions' registers too, a partition's insertion delay
+# later: on the twelfth pass's top the reference moved from 490 to 602 ps at SS, and every input
+# budget 112 ps later with it. Given the top's sign-off timing rows for this mode and corner
+# (FLAT_REFERENCE_TSV), the budgets count from the register that the top's sign-off chose there.
+# Without them (a placed database) the flat netlist's own mean stands, and the summary says so.
+set ::flat_references {}
+set ::flat_reference_note "port budgets from the flat netlist's mean clock arrival"
+if {[info exists ::env(FLAT_REFERENCE_TSV)]} {
+  set handle [open $::env(FLAT_REFERENCE_TSV)]
+  while {[gets $handle line] >= 0} {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "reference"} {
+      dict set ::flat_references [lindex $fields 1] [lindex $fields 2]
+    }
+  }
+  close $handle
+  if {[dict size $::flat_references] == 0} {
+    error "$::env(FLAT_REFERENCE_TSV) holds no reference row"
+  }
+  set ::flat_reference_note "port budgets from the top's sign-off references:"
+  dict for {clock pin} $::flat_references {
+    append ::flat_reference_note " $clock $pin"
+  }
+  # The SDC sources the helpers, so at_mean_arrival is replaced once they are read
+  rename ::source ::flat_timing_source
+  proc ::source {args} {
+    set result [uplevel 1 [list ::flat_timing_source {*}$args]]
+    if {[llength [info procs ::at_mean_arrival]] && ![info exists ::flat_reference_set]} {
+      set ::flat_reference_set 1
+      proc ::at_mean_arrival {clock} {
+        if {![dict exists $::flat_references $clock]} {
+          error "the top's sign-off names no reference register for $clock"
+        }
+        set name [dict get $::flat_references $clock]
+        set pin [get_pins -quiet [string map {[ {\[} ] {\]}} $name]]
+        if {[llength $pin] != 1} {
+          error "reference pin $name of $clock is not in the flat netlist"
+        }
+        return [list -clock $clock -reference_pin $pin]
+      }
+    }
+    return $result
+  }
+}
+
 # constraints
 # Any warning while reading the SDC fails the run, so that a name that matches nothing in the
 # flat netlist can't pass unseen.
@@ -197,6 +245,7 @@ if {$loaded > 0} {
 
 set handle [open $out/summary.txt w]
 puts $handle "mode $mode corner $corner setup_ps [dict get $slack setup] hold_ps [dict get $slack hold] unannotated $loaded"
+puts $handle "mode $mode corner $corner $::flat_reference_note"
 close $handle
 foreach failure $failures {
   puts "FAIL  flat_timing/$mode/$corner: $failure"

@@ -186,19 +186,30 @@ proc clock_leaves {} {
 }
 
 # Long leaves split
-# A leaf spanning more than 60 um hands its far half to a second buffer on the same parent net.
-# Leaves of 70 to 105 um in the spine's sparse stretches gave 57 ps of clock slew at TT before
-# routing, against a limit of 60. A leaf can hold a synchronizer flop, whose clock pin is dont_touch
-# until the split is done.
+# A leaf spanning more than 60 um hands its far half to a second buffer on the same parent net, and
+# the split repeats on both halves until every leaf is within 60 um. Leaves of 70 to 105 um in the
+# spine's sparse stretches gave 57 ps of clock slew at TT before routing, against a limit of 60,
+# and after a single split the twelfth pass's routed top kept clknet_split_11, 3 registers over
+# 160 um, whose u_register_port.access_write read 59.2 ps. A leaf can hold a synchronizer flop,
+# whose clock pin is dont_touch until the split is done.
 with_synchronizers_released {
   set index 0
+  set queue {}
   dict for {net driver} [clock_leaves] {
+    lappend queue [list $net $driver]
+  }
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net driver
+    set queue [lrange $queue 1 end]
     set sinks {}
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
         lassign [$iterm getAvgXY] found x y
         lappend sinks [list $iterm $x $y]
       }
+    }
+    if {[llength $sinks] < 2} {
+      continue
     }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
@@ -224,8 +235,11 @@ with_synchronizers_released {
       $iterm disconnect
       $iterm connect $split
     }
+    # both halves are looked at again
+    lappend queue [list $net $driver] [list $split [[ord::get_db_block] findInst clkbuf_split_$index]]
     incr index
   }
+  puts "long leaves split: $index"
 }
 
 # Early leaves padded

@@ -35,6 +35,12 @@ set south_port_reach 20.0
 # repeater on the way: BUFx2 there gave 350 to 360 ps of slew at SS at the wires' spine ends in the
 # eleventh pass's routed top (at most 320)
 set south_input_buffer BUFx12f_ASAP7_75t_R
+# Each south output's last spine driver stands in these rows at its channel's head (its wire then
+# runs only down the channel), within this reach of the channel's centre line: at 20 um the
+# register port's heads would overlap the charge port's fence
+set south_head_buffer BUFx12f_ASAP7_75t_R
+set south_head_rows 8
+set south_head_reach 10.0
 set spine_height 80.0
 set core_margin 1.08
 set pass_stage_distance 150.0
@@ -126,6 +132,11 @@ set scan_block_clock clk
 
 # Clock tree and repair
 set hold_margin 10
+# Paths into the partitions are repaired with 28 ps of hold uncertainty at their clock pins (the
+# SDC's 8 plus 20): flat timing read those paths 15 to 16 ps worse than the top through the
+# partition's view (flow/lib/repair.tcl, repair_hold)
+set block_hold_uncertainty 28
+set block_clock_pin clk
 
 # Hold repair at the top may use the RVT delay cells, which the kit's *xp* pattern bars. With
 # BUFx2 alone the repaired top held 5,807 hold buffers, 1,456 of them within 50 um of the west
