@@ -123,10 +123,12 @@ if {[info exists south_port_reach]} {
     dict set feet $foot 1
     incr heads
   }
+  # One box a pin: a group's pins stand 0.1 um apart at their channel's foot, so a channel's boxes
+  # overlap into one
   foreach foot [dict keys $feet] {
     odb::dbBox_create $region [expr {$foot - $reach}] $spine_floor [expr {$foot + $reach}] $head_top
   }
-  puts "south output heads: $heads at [dict size $feet] channels"
+  puts "south output heads: $heads, one region box at each of their pins"
 }
 
 estimate_parasitics -placement
