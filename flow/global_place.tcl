@@ -96,8 +96,19 @@ if {[info exists south_port_reach]} {
     if {[$bterm getIoType] ne "OUTPUT"} {
       continue
     }
+    # The channel is that of the margin rows under the pin
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    set foot [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set foot ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[string match south_row_* [$row getName]] && [$row_box xMin] <= $pin_x && $pin_x <= [$row_box xMax]} {
+        set foot [expr {([$row_box xMin] + [$row_box xMax]) / 2}]
+      }
+    }
+    if {$foot eq ""} {
+      utl::error FLW 35 "[$bterm getName] stands over no margin row of a channel's foot"
+    }
     # The net into the margin's port buffer, or the port's own net where stitching drives it
     set net [$bterm getNet]
     set kept {}
@@ -123,12 +134,12 @@ if {[info exists south_port_reach]} {
     dict set feet $foot 1
     incr heads
   }
-  # One box a pin: a group's pins stand 0.1 um apart at their channel's foot, so a channel's boxes
-  # overlap into one
+  # One box a channel: with a box at each pin (0.1 um apart), the detailed placer could not place
+  # the 25th head of the register port's channel (DPL-0017) in the thirteenth run
   foreach foot [dict keys $feet] {
     odb::dbBox_create $region [expr {$foot - $reach}] $spine_floor [expr {$foot + $reach}] $head_top
   }
-  puts "south output heads: $heads, one region box at each of their pins"
+  puts "south output heads: $heads at [dict size $feet] channels"
 }
 
 estimate_parasitics -placement
