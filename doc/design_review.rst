@@ -619,3 +619,27 @@ Further findings came from the sixth pass.
      - Two partition runs from one database, the flow's own build and a separate one, now place
        every cell and stitch every chain alike (2026-12-26-eleventh-pass). The top's stage runs
        with the change (same fence sizes); no repeat of the top's placement was compared.
+   * - C-32
+     - Flat timing read -60.3 ps of setup at SS on the top's input-port paths (pot_ready into
+       u_potential_port.pot_data[251]), which the top's sign-off passes. The SDC counts port
+       budgets from the register nearest the mean clock arrival (the sign-off helpers'
+       at_mean_arrival). At the top that mean is over the top's own registers; in the flat netlist
+       it takes in the partitions' registers too, a partition's insertion delay later, so the
+       reference moved from 490 to 602 ps at SS and every input budget 112 ps later with it.
+     - scripts/flat_timing.tcl counts port budgets from the registers that the top's sign-off
+       chose for the mode and corner (the reference rows of its timing report), and the summary
+       names them. A placed database, which has no sign-off run, keeps the flat netlist's own mean
+       and says so. A reference file without a reference row stops the session (seen once).
+     - On the eleventh pass's top and the ninth pass's partition: func setup at SS +2.0 ps (was
+       -60.3), hold unchanged (commit 356a0e4). Closed for setup.
+   * - C-33
+     - Flat timing read -3.6 ps of hold at FF in both modes on the crossbar's paths into u_part0's
+       exchange registers (u_crossbar.dest_data[26] into u_exchange_port.in_data[26]); through the
+       partition's timing view the top read the same kind of path at +12.5 ps
+       (u_crossbar.dest_data[37], -2.8 ps flat). Flat, the partition's own tree takes the late
+       derate on the capture clock (460.6 ps at FF), which the view's hold arc does not carry.
+     - The top's hold repair puts 28 ps of hold uncertainty on the partitions' clock pins (the
+       SDC's 8 plus 20) for the repair alone (flow/lib/repair.tcl, repair_hold; commit 356a0e4). A
+       pin's uncertainty replaces the clock's: 20 ps on the pin took that path from +12.5 to
+       +0.5 ps.
+     - Taken into the twelfth pass's top; measured there.

@@ -65,7 +65,7 @@ if {[info exists scan_block_chains]} {
 # Each south output's spine-side driver is a buffer fenced at the head of its channel, so that the
 # net down the channel (about 150 um, on M7 past the closed partition rows) is the whole of its last
 # net. Left to repair_design, the last spine repeater of scan_out[4] and scan_out[6] stood 40 to
-# 60 um west of the channel in the twelfth pass's routed top, and its 225 um wire read 0.395 and
+# 60 um west of the channel in the eleventh pass's routed top, and its 225 um wire read 0.395 and
 # 0.401 ns of slew at SS at the margin buffer's input (at most 0.320). The heads are inserted after
 # the scan chains are stitched, since stitching gives scan_out its driver.
 if {[info exists south_port_reach]} {
@@ -135,7 +135,7 @@ if {[info exists south_port_reach]} {
     incr heads
   }
   # One box a channel: with a box at each pin (0.1 um apart), the detailed placer could not place
-  # the 25th head of the register port's channel (DPL-0017) in the thirteenth run
+  # the 25th head of the register port's channel (DPL-0017) in the twelfth pass's first run
   foreach foot [dict keys $feet] {
     odb::dbBox_create $region [expr {$foot - $reach}] $spine_floor [expr {$foot + $reach}] $head_top
   }

@@ -65,7 +65,7 @@ foreach partition $partitions {
 # The SDC counts port budgets from the register nearest the mean clock arrival (at_mean_arrival
 # of the sign-off's SDC helpers). At the top that mean is over the top's own registers, while in
 # the flat netlist it would count the partitions' registers too, a partition's insertion delay
-# later: on the twelfth pass's top the reference moved from 490 to 602 ps at SS, and every input
+# later: on the eleventh pass's top the reference moved from 490 to 602 ps at SS, and every input
 # budget 112 ps later with it. Given the top's sign-off timing rows for this mode and corner
 # (FLAT_REFERENCE_TSV), the budgets count from the register that the top's sign-off chose there.
 # Without them (a placed database) the flat netlist's own mean stands, and the summary says so.

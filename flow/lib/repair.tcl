@@ -42,7 +42,7 @@ proc repair_sequence {} {
 # with that hold uncertainty on the blocks' clock pins, for the repair alone. Through the block's
 # timing view such a path reads better than in flat timing, where the block's own clock tree takes
 # the late derate: u_crossbar.dest_data[37] into u_part0's exchange register read +12.5 ps at the
-# twelfth pass's top through the view and -2.8 ps flat at FF. A pin's uncertainty replaces the
+# eleventh pass's top through the view and -2.8 ps flat at FF. A pin's uncertainty replaces the
 # clock's (20 ps on the pin took that path from +12.5 to +0.5 ps, against the SDC's 8).
 proc repair_hold {} {
   global hold_margin

@@ -189,7 +189,7 @@ proc clock_leaves {} {
 # A leaf spanning more than 60 um hands its far half to a second buffer on the same parent net, and
 # the split repeats on both halves until every leaf is within 60 um. Leaves of 70 to 105 um in the
 # spine's sparse stretches gave 57 ps of clock slew at TT before routing, against a limit of 60,
-# and after a single split the twelfth pass's routed top kept clknet_split_11, 3 registers over
+# and after a single split the eleventh pass's routed top kept clknet_split_11, 3 registers over
 # 160 um, whose u_register_port.access_write read 59.2 ps. A leaf can hold a synchronizer flop,
 # whose clock pin is dont_touch until the split is done.
 with_synchronizers_released {
