@@ -34,8 +34,34 @@ foreach inst [$block getInsts] {
 }
 set_routing_adjustments [dict get {pse_partition 0.10 pse 0.25} $level]
 global_route -start_incremental
-with_synchronizers_released {
-  repair_timing -setup -sequence vt_swap -setup_margin $vt_setup_margin -repair_tns 100 -skip_pin_swap
+
+# The vt_swap sequence can still resize: in the twelfth pass it took
+# u_crossbar.source_word[495] from SDFHx3_ASAP7_75t_L to SDFHx4_ASAP7_75t_L, a wider cell. Such
+# a change is swapped back, its new master barred, and the repair run again, three rounds at most.
+set barred {}
+for {set round 1} {$round <= 3} {incr round} {
+  with_synchronizers_released {
+    repair_timing -setup -sequence vt_swap -setup_margin $vt_setup_margin -repair_tns 100 -skip_pin_swap
+  }
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      continue
+    }
+    set before [dict get $masters $name]
+    set master [[$inst getMaster] getName]
+    if {[regsub {_(L|R|SL)$} $master ""] ne [regsub {_(L|R|SL)$} $before ""]} {
+      puts "round $round: $name went from $before to $master, which is no Vt swap, and goes back"
+      $inst swapMaster [[ord::get_db] findMaster $before]
+      lappend barred $master
+      incr reverted
+    }
+  }
+  if {$reverted == 0} {
+    break
+  }
+  set_dont_use [lsort -unique $barred]
 }
 set swapped 0
 set nets {}
