@@ -31,7 +31,7 @@ RUN_OPENROAD := $(OPENROAD) -no_init -exit
 
 .PHONY: all ci synth-partition floorplan-partition gpl-partition place-partition cts-partition \
 	grt-partition repair-partition grt2-partition repair2-partition route-partition views-partition synth-top floorplan-top gpl-top place-top cts-top grt-top repair-top grt2-top repair2-top route-top \
-	eco-partition eco-top vt-partition vt-top final-partition final-top gds-partition gds-top clean
+	eco-partition eco-top vt-partition vt-top drv-partition drv-top final-partition final-top gds-partition gds-top clean
 
 all: place-partition place-top
 
@@ -129,6 +129,14 @@ vt-$(1): eco-$(1)
 	  --outputs $$($(1)_dir)/5_4_vt.odb $$($(1)_dir)/5_4_vt.rpt \
 	  -- $(RUN_OPENROAD) flow/vt_eco.tcl
 
+drv-$(1): vt-$(1)
+	@$$($(1)_env) NUM_THREADS=$$($(1)_late_threads) $(STAMP) $$($(1)_dir)/5_5_drv.stamp $(ENV_KEYS) \
+	  --log $$($(1)_dir)/logs/5_5_drv.log \
+	  --inputs $$($(1)_dir)/5_4_vt.odb $$($(1)_sdc) $$($(1)_sdc_shift) $(LIB) $(5) flow/lib/eco.tcl \
+	    flow/drv_eco.tcl flow/$(2)/setup.tcl \
+	  --outputs $$($(1)_dir)/5_5_drv.odb $$($(1)_dir)/5_5_drv.rpt \
+	  -- $(RUN_OPENROAD) flow/drv_eco.tcl
+
 final-$(1): $$(final_from_$(1))-$(1)
 	@$$($(1)_env) NUM_THREADS=$$($(1)_late_threads) FLOW_FROM=$$(final_stage_$(1)) $(STAMP) $$($(1)_dir)/6_final.stamp $(ENV_KEYS) FLOW_FROM \
 	  --log $$($(1)_dir)/logs/6_final.log \
@@ -160,9 +168,10 @@ FAKERAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)
 final_from_partition := eco
 final_stage_partition := 5_3_eco
 # The top's post-route repair left -15 ps of setup once routed again, at a margin of 30 ps on its
-# estimates, so Vt swaps on the routed database's own extraction follow it (flow/vt_eco.tcl)
-final_from_top := vt
-final_stage_top := 5_4_vt
+# estimates, so Vt swaps on the routed database's own extraction follow it (flow/vt_eco.tcl), and
+# then electrical repair of the nets that its second routing left over the limits (flow/drv_eco.tcl)
+final_from_top := drv
+final_stage_top := 5_5_drv
 
 $(eval $(call level_rules,partition,pse_partition,$(RTL)/common $(RTL)/partition,,,$(FAKERAM_LEFS)))
 $(eval $(call level_rules,top,pse,$(RTL),views-partition,$(PARTITION_VIEW_FILES) $(BUILD)/pse_partition/scan_chains.txt,\
