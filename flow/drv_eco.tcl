@@ -55,6 +55,82 @@ with_synchronizers_released {
   repair_design {*}$design_args
 }
 
+# Drivers still over the limit
+# repair_design reported place19617's net repaired and left it at 0.334 ns (a BUFx3 driving two
+# partition pins 199 um apart, in the twelfth pass), so the driver of each pin still over the limit
+# takes the next larger cell of its kind, three rounds at most.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc larger_master {master} {
+  global dont_use_cells
+  if {![regexp {^([A-Z0-9]+)x([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> kind drive - suffix]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${kind}x(\[0-9\]+)f?${suffix}\$" $name -> size] || $size <= $drive} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred && ($best eq "" || $size < $best_drive)} {
+        set best $candidate
+        set best_drive $size
+      }
+    }
+  }
+  return $best
+}
+set sized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach pin [slew_violators] {
+    set slash [string last / $pin]
+    set inst_name [string map {[ {\[} ] {\]}} [string range $pin 0 [expr {$slash - 1}]]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 36 "slew violator $pin not found in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {name driver} $drivers {
+    set larger [larger_master [$driver getMaster]]
+    if {$larger eq ""} {
+      puts "round $round: $name ([[$driver getMaster] getName]) has no larger cell"
+      continue
+    }
+    puts "round $round: $name [[$driver getMaster] getName] -> [$larger getName]"
+    $driver swapMaster $larger
+    incr sized
+  }
+}
+puts "drivers sized up: $sized"
+
 foreach name $frozen {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [[$inst getMaster] getName] ne [dict get $frozen_masters $name]} {
@@ -92,6 +168,7 @@ check_supplies
 check_synchronizers
 check_constraints
 save_stage $to
-report_stage $to [list "drv_changed_nets $changed" "router_violations $violations"]
+report_check_types -max_slew -max_capacitance -violators -digits 3
+report_stage $to [list "drivers_sized $sized" "drv_changed_nets $changed" "router_violations $violations"]
 report_checks -corner slow -path_delay max -fields {slew cap fanout}
 report_checks -corner fast -path_delay min -fields {slew cap fanout}
