@@ -571,7 +571,10 @@ Further findings came from the sixth pass.
        scan_out wires (225 um, their spine driver 67 um west of the channel, the last 62 um on M2
        in the margin) read up to 453 ps, and at sign-off 3 pins stay over (0.401 ns at the
        scan_out[6] buffer, 0.395 ns at scan_out[4]'s, 0.321 ns at place23487;
-       2026-12-26-eleventh-pass). Open (pse:electrical).
+       2026-12-26-eleventh-pass). Each south output now has a BUFx12f head fenced at the top of
+       its channel, so its last net runs only down the channel (commits 356a0e4 and ff09a7d). In
+       the twelfth pass's top no south wire is over the limit at sign-off (2026-12-27-twelfth-pass).
+       Closed for the south wires; the pins still over the limit are under C-34.
    * - C-29
      - A clock leaf of the 18f95ce top (clknet_leaf_261_clk) holds 5 crossbar registers spread over
        137 um (x 584 to 721 um), and gave 122.9 ps of clock slew at TT at
@@ -587,8 +590,10 @@ Further findings came from the sixth pass.
        and repeats until every leaf of four or more registers is within 50 um (commit 2c0423d):
        the partition rebuilt with it (and with C-31) reads 33.2 ps of clock slew at TT at
        sign-off (53.9 ps before) and signs off (ec02fd2, 2026-12-26-eleventh-pass). Closed at the
-       partition; the top's tree keeps its single split at 60 um (its leaves after it span up to
-       72 um with 4 registers each and pass clocks in the tenth pass's top).
+       partition. The top's single split left a leaf of 3 registers over 160 um in the eleventh
+       pass (59.2 ps at TT, at most 60); its split now repeats until every leaf is within 60 um
+       (commit 356a0e4, 154 splits in the twelfth pass). That top reads 37.2 ps at sign-off
+       (2026-12-27-twelfth-pass). Closed at both levels.
    * - C-30
      - The top's post-route repair read its paths met on its estimates and left -15.1 ps (ninth
        pass) and -15.0 ps (tenth pass, at a margin of 30 ps) once routed again. The worst net of
@@ -642,4 +647,28 @@ Further findings came from the sixth pass.
        SDC's 8 plus 20) for the repair alone (flow/lib/repair.tcl, repair_hold; commit 356a0e4). A
        pin's uncertainty replaces the clock's: 20 ps on the pin took that path from +12.5 to
        +0.5 ps.
-     - Taken into the twelfth pass's top; measured there.
+     - In the twelfth pass's top, flat hold reads +2.7 ps at FF in both modes and the top's own
+       sign-off +2.7 ps (2026-12-27-twelfth-pass). Closed for hold. Flat setup reads -2.1 ps on one
+       path out of u_part4 into the crossbar, the same effect on the launch clock; open.
+   * - C-34
+     - The post-route repair judges slew on the routed wires and then routes every net again along
+       its guides, and some long nets come out over the limit. The twelfth pass's final top read 7
+       pins over at SS (worst 0.351 ns at place21051/A, a pass-through west-stage wire of 168 um
+       behind an INVx4), on its own extraction as at sign-off, none of them over before that
+       routing.
+     - An electrical-repair stage after the Vt swaps (flow/drv_eco.tcl, commit 89c18ff):
+       repair_design at a 5% margin on the database's own extraction, every other cell locked, and
+       only the changed nets routed again. repair_design reported place19617's net repaired and
+       left it at 0.334 ns (a BUFx3 driving two partition pins 199 um apart), so the stage then
+       sizes up the driver of any pin still over the limit (commit 5843e89).
+     - With the first form the twelfth pass's top kept 1 pin over (place19617/Y) and its whole
+       sign-off was OPEN on that alone (89c18ff). With the sizing, the same top rebuilt from its
+       Vt-swap stage sized place19617 to BUFx4 and ``--only electrical,slack`` finds no pin over
+       the limit (5843e89, 2026-12-27-twelfth-pass). Its whole run has not been made.
+   * - C-35
+     - The Vt-swap stage's repair (repair_timing -sequence vt_swap) resized one cell, SDFHx3 to
+       SDFHx4 (0.216 um wider), in the twelfth pass, and the stage's guard stopped it (FLW-31).
+     - Such a change is swapped back, its new master barred and the repair run again, three rounds
+       at most; the guard still stops on anything left (commit c839ad5).
+     - The second round reached the same +5.6 ps by Vt swaps alone (2026-12-27-twelfth-pass).
+       Closed.

@@ -137,6 +137,22 @@ top         routed     25c831a      -59.5     -1,847     -17.5      --         0
 top         eco        25c831a      -35.2     -345       4.1        --         0         2.6%  7,638 um2    2026-12-26-eleventh-pass (3 slew pins, 1,647 nets changed)
 top         vt         e4739b3      -10.0     -15        0.5        --         0         2.7%  7,638 um2    2026-12-26-eleventh-pass (49 Vt swaps, no pin swaps; the first run, with 2 pin swaps, stopped)
 top         sign-off   e4739b3      5.0       0          4.1        --         0         2.7%  7,638 um2    2026-12-26-eleventh-pass (--only, all but DRC; OPEN: 3 slew pins; IR 1.45%/1.72%)
+partition   rebuilt    356a0e4 (8)  1.1       0          8.8        --         0         3.2%  4,721 um2    2026-12-27-twelfth-pass (make from global placement; byte-identical to 0ce824c's build)
+partition   sign-off   c8ec8c1 (8)  1.1       0          8.8        --         0         3.2%  4,721 um2    2026-12-27-twelfth-pass (SIGNOFF PASS, 28 checks)
+top         gpl        ff09a7d      -272.9    -42,041    2.7        0.0990     not run   0.0%  6,032 um2    2026-12-27-twelfth-pass (49 south heads; per-pin boxes stopped DPL first)
+top         placed     ff09a7d      -12.7     -15        2.6        --         not run   0.9%  6,288 um2    2026-12-27-twelfth-pass
+top         clock tree ff09a7d      -116.4    -8,853     1.2        --         not run   1.4%  7,199 um2    2026-12-27-twelfth-pass (154 leaf splits; 28 ps hold at the partitions' pins)
+top         grt        ff09a7d      -143.2    -15,948    -13.5      --         not run   1.4%  7,199 um2    2026-12-27-twelfth-pass
+top         repair2    ff09a7d      0.1       0          5.1        --         not run   1.7%  7,347 um2    2026-12-27-twelfth-pass
+top         routed     ff09a7d      -40.0     -2,023     4.8        --         0         1.7%  7,347 um2    2026-12-27-twelfth-pass (37 min)
+top         eco        ff09a7d      -22.4     -64        2.7        --         0         2.2%  7,431 um2    2026-12-27-twelfth-pass (1,503 nets changed)
+top         vt         c839ad5      5.6       0          2.7        --         0         2.2%  7,431 um2    2026-12-27-twelfth-pass (11 swaps; the first run stopped on a resize, FLW-0031)
+top         sign-off   c839ad5      5.5       0          2.7        --         0         2.2%  7,431 um2    2026-12-27-twelfth-pass (stopped in DRC; 7 slew pins)
+top         drv        89c18ff      5.5       0          2.7        --         0         2.2%  7,434 um2    2026-12-27-twelfth-pass (14 buffers, 26 nets routed again)
+top         sign-off   89c18ff      5.5       0          2.7        --         0         2.2%  7,434 um2    2026-12-27-twelfth-pass (SIGNOFF OPEN: 28 passed, 1 slew pin; DRC pass)
+top         drv        5843e89      5.5       0          2.7        --         0         2.2%  7,434 um2    2026-12-27-twelfth-pass (4 threads; place19617 sized; --only electrical,slack pass)
+top         kit ECO    89c18ff      -10.2     -37        1.2        --         0         2.0%  7,467 um2    2026-12-27-twelfth-pass (53 swapped; 99.95% unmoved)
+top         ECO s-off  89c18ff      -8.5      -27        1.2        --         not run   --    7,467 um2    2026-12-27-twelfth-pass (--only, no DRC; FAIL: gatesim seed3, slack, 2 slew pins)
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
 
 Hold figures of placed rows are before the clock tree and before hold repair. Sign-off rows give the

@@ -8,44 +8,38 @@ its Green's factor, transforms back and streams out 16,384 potentials in 35,136 
 
 ![Routed top: eight partitions (violet) in two rows, the spine's logic (blue) and flops (orange)](doc/images/pse_top_routed.png)
 
-The routed top above (729.2 x 373.4 um core) is the eleventh pass's: the flow of commit e4739b3
-from its floorplan, on the views of the ninth pass's signed-off partition, drawn by
+The routed top above (729.2 x 373.4 um core) is the twelfth pass's: the flow of commits ff09a7d to
+89c18ff from its floorplan, on the views of the signed-off partition below, drawn by
 `scripts/layout_picture.py` from its final database. The partitions' pins face the spine, which
 holds all of the top's logic.
 
 ![Routed partition: SRAM columns (green), logic (blue) and flops (orange), pins on the north edge](doc/images/pse_partition_routed.png)
 
-The partition above is the eleventh pass's (171.8 x 141.8 um core, built by make with the flow of commit 0ce824c).
+The partition above is the eleventh pass's (171.8 x 141.8 um core, built by make with the flow of
+commit 0ce824c; rebuilt by make at 356a0e4 with byte-identical results).
 
-**Status: the partition is signed off on a repeatable build; the top is not.** `make gds-partition
-views-partition` with the flow of commit 0ce824c, followed by `signoff run signoff/pse_partition.toml
---record` at ec02fd2, gives **SIGNOFF PASS** (28 checks, none open; runs/2026-12-26-eleventh-pass.rst):
-setup +1.1 ps at SS, hold +8.8 ps at FF, port-register skew 31.0 ps, clock slew 33.2 ps at TT, IR
-0.400% and 0.401%, 88.0 mW. Two changes made that build repeatable and its tree sound: the
-port-register fence groups take their cells in the order of their names, where the order of sta's
-handles (addresses) gave each run its own detailed placement (design review C-31), and the tree stage
-splits long clock leaves until every leaf is within 50 um (C-29; the clean build of 705bd9f had
-failed on 65.2 ps of clock slew). The ninth pass's partition (72992e2) had signed off too, and its
-kit-update ECO gives **SIGNOFF PASS** (`signoff/pse_partition_eco.toml`, commit 318f042); the
-ECO of the new build gives **SIGNOFF PASS** as well (29 checks at commit cf54fd8: no banned cell, 99.95% of frozen
-instances unmoved, setup +4.1 ps, hold +14.5 ps). The top has no SIGNOFF PASS, and release 1.0 has not been made.
+**Status: the partition is signed off; the top is not; release 1.0 has not been made.**
 
-The tenth pass (runs/2026-12-26-tenth-pass.rst) closed the top's IR drop and setup. Its sign-off
-(`signoff run signoff/pse.toml --record` at commit 4f0c05d, on the ninth pass's partition) passes
-slack (setup +8.8 ps at SS, hold +5.4 ps at FF, both modes), IR (1.45% on VDD, 1.72% on VSS, at
-most 1.9%), the clock checks, parasitics, equivalence and the gate-level runs; it fails on 9 pins
-over the slew limit (worst 0.381 ns), six of them the south pins' wires, and its DRC was not run to
-the end. The eleventh pass routed the top with the south row closed below M7 (c1f4119): the south
-wires ran on M7 but still broke the slew limit behind their BUFx2 input buffers, and the post-route
-repair, which found a repeater stacked at each wire's spine end by every earlier repair, routed the
-reset wire again over 503 um (-134.4 ps), so that run stopped. Each south port now has a BUFx12f input buffer and repair's wire bound is
-200 um, above a south pin's climb (commit 25c831a), and the Vt-swap stage no longer swaps pins,
-whose nets it would not route again (e4739b3). The top rebuilt from its floorplan with that flow
-passes every check of `signoff run signoff/pse.toml --only` (all but DRC) at e4739b3 except
-electrical: setup +5.0 ps at SS, hold +4.1 ps at FF, port skew 44.7 ps, clock slew 59.2 ps, IR
-1.45% and 1.72%, 735.9 mW, LVS and routing; 3 pins over the slew limit (worst 0.401 ns), two of
-them the scan_out wires from spine drivers 67 um west of their channel (design review C-28). DRC
-on the new grid has still not been run to the end at the top.
+The partition, built by `make gds-partition views-partition` with the flow of commit 0ce824c and
+again, unchanged to the byte, at 356a0e4, gives **SIGNOFF PASS** with `signoff run
+signoff/pse_partition.toml --record` at ec02fd2 and again at c8ec8c1 (28 checks, none open): setup
++1.1 ps at SS, hold +8.8 ps at FF, port-register skew 31.0 ps, clock slew 33.2 ps at TT, IR 0.400%
+and 0.401%, 88.0 mW (runs/2026-12-26-eleventh-pass.rst, runs/2026-12-27-twelfth-pass.rst). Its
+kit-update ECO gives **SIGNOFF PASS** as well (`signoff/pse_partition_eco.toml` at cf54fd8: no
+banned cell, 99.95% of frozen instances unmoved, setup +4.1 ps, hold +14.5 ps).
+
+The top was rebuilt from its floorplan on that partition in the twelfth pass
+(runs/2026-12-27-twelfth-pass.rst). Each south output now has a buffer fenced at the head of its
+channel, the tree's long-leaf split repeats until every leaf is within 60 um, hold into the
+partitions is repaired with 20 ps more margin, the Vt-swap stage swaps back a resize it makes, and
+an electrical-repair stage follows it. Its whole sign-off, `signoff run signoff/pse.toml --record`
+at commit 89c18ff, is **SIGNOFF OPEN** on one item: 28 checks pass, DRC on 563 windows among them
+(setup +5.5 ps at SS, hold +2.7 ps at FF, port skew 27.3 ps, clock slew 37.2 ps, IR 1.45% and
+1.73%, 734.5 mW), and 1 pin is over the slew limit (place19617/Y, 0.334 ns at SS). The
+electrical-repair stage now sizes up such a driver (5843e89); the same top rebuilt from its Vt-swap
+stage with it passes `--only electrical,slack`, but its whole run has not been made. The top's
+kit-update ECO keeps 99.95% of the frozen cells in place with no banned cell, and is open on setup
+(-8.5 ps), 2 slew pins and the gate-level runs from start state seed3 (`signoff/pending`).
 
 ## Targets and measured results
 
@@ -68,19 +62,19 @@ on the new grid has still not been run to the end at the top.
 | partition power, IR drop | IR at most 0.6% (the partition's share) | 88.0 mW, 0.400% VDD and 0.401% VSS | met | same run |
 | partition DRC, LVS, routing, RTL check | clean | DRC, LVS, routing (0 router markers), electrical and the RTL check pass | met | same run |
 | partition gate-level runs | every run from every start | both netlists pass every run | met | same run |
-| SLVT share | at most 25% | partition 3.2% (1,115 of 35,038 cells, the build of 0ce824c; 1,112 of 34,891 in the ninth pass), top 2.7% (1,379 of 50,248, final of the eleventh pass, after its Vt swaps; 2.5% in the tenth) | met | `scripts/slvt_share.py` on the ninth pass's partition and the tenth pass's top (4f0c05d) |
-| scan shift through every chain | every chain | partition 4 of 4 (routed, ninth pass, and the build of 0ce824c); top 16 of 16 on the routed tops of 18f95ce and e4739b3, the partitions' chains included | met | `scripts/scan_shift_sim.py`; runs/2026-12-26-ninth-pass.rst |
-| top DRC, LVS, routing, gate-level runs | clean, every run | LVS, routing and every gate-level run pass; 3 pins over the slew limit at SS (worst 0.401 ns, two scan_out wires; 9 at 4f0c05d, 26 at 92e44ba, 64 at 18f95ce). DRC not run on the top of the new grid (the tenth pass's run stopped at 189 of 563 windows); DRC passed at 92e44ba on the old grid | open (slew, DRC not run) | `signoff run signoff/pse.toml --only` (all but DRC) at e4739b3; runs/2026-12-26-eleventh-pass.rst |
+| SLVT share | at most 25% | partition 3.2% (1,115 of 35,038 cells, the build of 0ce824c); top 2.2% (1,078 of 49,609, the twelfth pass's final top) | met | `scripts/slvt_share.py` on the partition of 0ce824c and the top of 89c18ff |
+| scan shift through every chain | every chain | partition 4 of 4 (the build of 0ce824c); top 16 of 16 on the twelfth pass's routed top, the partitions' chains included | met | `scripts/scan_shift_sim.py`; runs/2026-12-27-twelfth-pass.rst |
+| top DRC, LVS, routing, gate-level runs | clean, every run | DRC passes on 563 windows (no marker outside the rules that stock blocks break), LVS, routing (0 router markers) and every gate-level run pass. 1 pin over the slew limit at SS (place19617/Y, 0.334 ns; 3 in the eleventh pass, 64 at 18f95ce); the electrical-repair stage's sizing (5843e89) clears it on the same top rebuilt from its Vt-swap stage (`--only electrical,slack`), whose whole run has not been made | open (slew, 1 pin in the whole run) | `signoff run signoff/pse.toml --record` at 89c18ff (SIGNOFF OPEN, 28 passed); runs/2026-12-27-twelfth-pass.rst |
 | four-state outputs after reset | no unknown control output | all known in 441 cycles | met | `scripts/four_state_sim.sh`, 5404eec (RTL of ea95281) |
-| top routed, setup / hold | 0 / 0 | +5.0 ps at SS / +4.1 ps at FF, both modes (tenth pass +8.8 / +5.4 ps; ninth pass: -15.1 ps; fourth pass: -191.6 ps) | met | `signoff run signoff/pse.toml --only` at e4739b3 (no sign-off: DRC not run) |
-| top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 44.7 ps at SS, 59.2 ps (both pass, with little to spare); registers 191.3 to 545.9 ps, the partitions' clock pins 191.3 to 303.5 ps at SS (own report) | met | same run; `scripts/clock_report.py` on the same top |
-| top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 1.452% VDD, 1.725% VSS (2.95% and 2.90% at 92e44ba); 2.126% added with the partition's 0.401% | met | `signoff run signoff/pse.toml --only` at e4739b3; `scripts/ir_flat_sum.py` on that run's and the ninth pass's partition's report.json |
-| flat timing, all eight partitions | 0 | func setup -60.3 ps at SS on input-port paths that the top's sign-off passes (their delays count from the mean clock arrival over the flat netlist's registers, partitions included); hold -3.6 ps at FF in both modes on paths from the crossbar into u_part0 (the partition's view reads them met); both scan_in cuts' proofs hold | open | `scripts/flat_timing.sh` on the sign-off runs of e4739b3 (top, --only) and 72992e2 (partition) |
-| kit-update ECO: banned cells | none in any netlist | 0 in the ECO of the partition built at 0ce824c (36 INVx1 SLVT swapped) and of the ninth pass's partition (38); 0 in the ECO of the 18f95ce top (67 swapped) with the 4f830bb partition's ECO inside, partitions counted inside the top | met (top: on the 18f95ce top only) | `scripts/banned_cells.py`; the ECO stages' own counts; runs/2026-12-26-eleventh-pass.rst and 2026-12-26-ninth-pass.rst |
-| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.95% by sign-off's goal on the build of 0ce824c (16 moved, 98 fill cells removed; 99.97% in the ninth pass); top of 18f95ce 99.98% of cells, fill aside (12 moved; 99.57% with fill) | met (top: the stage's own count; its sign-off not run) | `signoff run signoff/pse_partition_eco.toml --record` at cf54fd8 (SIGNOFF PASS); the top ECO's stage report |
+| top routed, setup / hold | 0 / 0 | +5.5 ps at SS / +2.7 ps at FF, both modes (eleventh pass +5.0 / +4.1 ps; fourth pass: -191.6 ps) | met | `signoff run signoff/pse.toml --record` at 89c18ff |
+| top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 27.3 ps at SS, 37.2 ps (44.7 and 59.2 ps in the eleventh pass); registers 181.0 to 515.4 ps, the partitions' clock pins 181.0 to 291.4 ps at SS (own report) | met | same run; `scripts/clock_report.py` on the same top |
+| top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 1.45% VDD, 1.726% VSS; 2.127% added with the partition's 0.401%; 734.5 mW | met | same run; `scripts/ir_flat_sum.py` on that run's and the partition's (ec02fd2) report.json |
+| flat timing, all eight partitions | 0 | func setup -2.1 ps at SS on one path out of u_part4 into the crossbar, which the top reads met through the partition's view (-60.3 ps in the eleventh pass, when port budgets counted from the flat netlist's mean clock arrival); hold +2.7 ps at FF in both modes (-3.6 ps before the top's hold margin into the partitions); both scan_in cuts' proofs hold | open | `scripts/flat_timing.sh` on the sign-off runs of 89c18ff (top) and ec02fd2 (partition), at 5843e89 |
+| kit-update ECO: banned cells | none in any netlist | 0 in the ECO of the partition built at 0ce824c (36 INVx1 SLVT swapped) and in the ECO of the twelfth pass's top (53 swapped) with that partition ECO inside, the partitions counted inside the top | met | `scripts/banned_cells.py` on both ECO netlists at 5843e89; the ECO stages' own counts |
+| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.95% by sign-off's goal on the build of 0ce824c (16 moved, 98 fill cells removed); top 99.95% of cells, fill aside (26 moved), and sign-off's frozen check passes | met | `signoff run signoff/pse_partition_eco.toml --record` at cf54fd8 (SIGNOFF PASS); `signoff run signoff/pse_eco.toml --only` at 89c18ff |
 | kit-update ECO: partition setup / hold | 0 / 0 | +4.1 ps at SS (-10.7 ps before the ECO's repair) / +14.5 ps at FF. The butterfly multiplier keeps +4.4 ps before repair and +9.5 ps after it (ECO stage, on its own parasitics) | met | same run; the ECO stage's report |
 | kit-update ECO: partition IR, clocks | IR at most 0.6%; port skew 46.9 ps, clock slew 60 ps | IR 0.400% VDD, 0.402% VSS; port skew 31.5 ps, clock slew 34.3 ps | met | same run |
-| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | not run on the top of 92e44ba or on the tenth or eleventh pass's top (on the tenth it was started on the build with 38 open nets and stopped). On the 18f95ce top (with the 4f830bb partition's ECO) the stage read setup -51.7 ps at SS (-46.0 ps before its repair), hold +6.8 ps, no banned cell | open | `make kit-eco-top` on 18f95ce; runs/2026-12-26-ninth-pass.rst |
+| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | on the ECO of the twelfth pass's top: setup -8.5 ps at SS (9 endpoints) and -7.7 ps into pass_out[4]; 2 pins over the slew limit (0.343 ns); every gate-level run from start state seed3 stops on the exchange port's assertion in u_part3; frozen, equivalence, RTL, LVS, routing, IR, clocks and the level check pass; DRC, bench, coverage and mutants not run | open | `signoff run signoff/pse_eco.toml --only` at 89c18ff; runs/2026-12-27-twelfth-pass.rst |
 
 ## Layout of the repository
 
@@ -130,7 +124,10 @@ longest part).
 The post-route repair stage (`make eco-partition`, `make eco-top`) runs one round at each level
 and routes every net again along its old route (commit 18f95ce). At the top a Vt-swap stage
 follows (`make vt-top`, `flow/vt_eco.tcl`): setup repair by Vt swaps alone on the routed database's
-own extraction, which routes only the swapped cells' nets again.
+own extraction, which routes only the swapped cells' nets again. Then an electrical-repair stage
+(`make drv-top`, `flow/drv_eco.tcl`) repairs the slew and capacitance that the post-route repair's
+second routing left, on the same kind of extraction, with every other cell locked, and routes only
+the changed nets again.
 
 Each stage repeats only when the content of its inputs changed. The thread counts are pinned per
 level and stage in the Makefile (`PARTITION_THREADS` 4 up to routing and `PARTITION_LATE_THREADS`
@@ -151,7 +148,7 @@ The project's own checks, run by `make signoff` (targets in `mk/signoff.mk`):
 | `scripts/four_state_sim.sh` | no control output of the top unknown after both resets, in Icarus |
 | `scripts/clock_report.py` | insertion delay and skew per clock, registers and macro pins apart |
 | `scripts/slvt_share.py` | SLVT share of standard cells, at most 25% |
-| `scripts/flat_timing.sh` | the top with all eight partitions flat in `sta`, func and shift, SS and FF, and the proof of the mission SDC's scan_in cuts (the partitions' pins and the top's ports) |
+| `scripts/flat_timing.sh` | the top with all eight partitions flat in `sta`, func and shift, SS and FF, port budgets counted from the registers that the top's sign-off chose, and the proof of the mission SDC's scan_in cuts (the partitions' pins and the top's ports) |
 | `scripts/banned_cells.py` | no banned cell of the kit update in any netlist of either level, the partitions inside the top included |
 | `scripts/pass_pin_order.py` | writes `doc/pass_through_pins.csv` from the routed top; `check_floorplan.py` holds the layout to it |
 | `scripts/ir_flat_sum.py` | the two levels' IR drops added, at most 2.5% |
