@@ -36,15 +36,7 @@ set_routing_adjustments [dict get {pse_partition 0.10 pse 0.25} $level]
 global_route -start_incremental
 
 set block [ord::get_db_block]
-set frozen {}
-set frozen_masters [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend frozen [$inst getName]
-    dict set frozen_masters [$inst getName] [[$inst getMaster] getName]
-  }
-}
+set frozen_masters [lock_placed_cells]
 
 # A smaller margin than before routing, since only the changed nets' wires are new
 set design_args {-slew_margin 5 -cap_margin 5}
@@ -131,34 +123,13 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "drivers sized up: $sized"
 
-foreach name $frozen {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [dict get $frozen_masters $name]} {
-    $inst setPlacementStatus PLACED
-  }
-}
+release_resized_cells $frozen_masters
 detailed_placement
-foreach name $frozen {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+unlock_cells [dict keys $frozen_masters]
 check_placement -verbose
 
 # Changed nets only lose their wires
-set after [net_signatures footprints]
-set changed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
+set changed [destroy_changed_wires $before]
 global_route -end_incremental
 detailed_route -output_drc $build/$to.drc.rpt -droute_end_iter 64 -verbose 0
 set violations [detailed_route_num_drvs]

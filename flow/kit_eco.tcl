@@ -297,27 +297,11 @@ foreach name $locked {
 }
 puts "resized_frozen_released $released"
 detailed_placement
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+unlock_cells $locked
 check_placement -verbose
 elapsed place
 
-set after [net_signatures footprints]
-set changed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
+set changed [destroy_changed_wires $before]
 puts "eco_changed_nets $changed"
 global_route -end_incremental
 elapsed global_route

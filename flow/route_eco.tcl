@@ -59,15 +59,7 @@ set_routing_adjustments $route_adjustment
 global_route -start_incremental
 
 set block [ord::get_db_block]
-set frozen {}
-set frozen_masters [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend frozen [$inst getName]
-    dict set frozen_masters [$inst getName] [[$inst getMaster] getName]
-  }
-}
+set frozen_masters [lock_placed_cells]
 
 # The repair stages' sequence, on the routed parasitics. Setup repair aims high for the changed
 # nets' estimates; hold keeps the level's margin, since the old routes are kept. At the top the
@@ -83,35 +75,14 @@ proc repair_timing {args} {
 }
 repair_sequence
 
-# Only new and resized cells move. Repair may remove a locked buffer, so cells are kept by name.
-foreach name $frozen {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [dict get $frozen_masters $name]} {
-    $inst setPlacementStatus PLACED
-  }
-}
+# Only new and resized cells move
+release_resized_cells $frozen_masters
 detailed_placement
-foreach name $frozen {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+unlock_cells [dict keys $frozen_masters]
 check_placement -verbose
 
 # Nets whose pins, cells or places changed lose their wires and are routed again
-set after [net_signatures footprints]
-set changed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
+set changed [destroy_changed_wires $before]
 puts "eco_changed_nets $changed"
 global_route -end_incremental
 

@@ -180,5 +180,10 @@ What was not done
 * The flat setup margin for paths out of the partitions.
 * Release 1.0: no ``make signoff`` from a clean checkout was run on this flow; ``make handoff`` was
   not run.
+* After these runs the three ECO stages' shared steps (locking placed cells, releasing the resized
+  ones, the changed-net wires) moved into ``flow/lib/eco.tcl``. The databases of this pass were made
+  with the inline form. The procedures were run once on the partition's routed database (35,038
+  cells locked and unlocked again, 0 nets changed, 4 after one cell was moved); no stage has run
+  with them yet.
 * No two top placements were compared cell by cell. The top's global placement ran twice (with
   the two forms of the head boxes, which are made after placement) and gave the same report.

@@ -25,3 +25,55 @@ proc net_signatures {{cells masters}} {
   }
   return $signatures
 }
+
+# Locked cells around an ECO's detailed placement
+# Every placed cell is locked, and its master kept by name, since repair may remove a locked buffer
+proc lock_placed_cells {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+
+# A locked cell whose master changed may move
+proc release_resized_cells {masters} {
+  set block [ord::get_db_block]
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+proc unlock_cells {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Nets whose pins, cells or places differ from the signatures before lose their wires; returns
+# their count
+proc destroy_changed_wires {before} {
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name pins} [net_signatures footprints] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  return $changed
+}
