@@ -32,6 +32,7 @@ module pse_register_port (
   logic        request_seen;
   logic        request_level;
   logic        acknowledge_sync;
+  logic        request_open;
   logic        held_write;
   logic [15:0] held_addr;
   logic [31:0] held_wdata;
@@ -57,6 +58,10 @@ module pse_register_port (
     end
   end
 
+  // A request is taken with the fields on the pins only while reg_req is still high at that edge, since
+  // the host may drop reg_req without an acknowledge at reg_rst_n and then drive the fields freely.
+  assign request_open = request_seen && reg_req && !acknowledge_sync;
+
   // A new request waits until the acknowledge of the previous one, or of one cut short by reg_rst_n, has fallen.
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
@@ -66,7 +71,7 @@ module pse_register_port (
     end else begin
       case (state)
         PORT_IDLE: begin
-          if (request_seen && !acknowledge_sync) begin
+          if (request_open) begin
             request_level <= 1'b1;
             state <= PORT_WAIT;
           end
@@ -93,7 +98,7 @@ module pse_register_port (
 
   // Address, data and read data have no reset, because the handshake holds them while the other side reads them.
   always_ff @(posedge reg_clk) begin
-    if (state == PORT_IDLE && request_seen && !acknowledge_sync) begin
+    if (state == PORT_IDLE && request_open) begin
       held_write <= reg_write;
       held_addr <= reg_addr;
       held_wdata <= reg_wdata;
