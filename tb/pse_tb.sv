@@ -1164,6 +1164,7 @@ module pse_tb;
     int neighbour;
     logic [15:0] old_value;
     logic [15:0] new_value;
+    realtime fall_delay;
 
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
       value = $urandom;
@@ -1228,6 +1229,54 @@ module pse_tb;
         end
       end
       check_tables("tables after resets in crossings");
+    end
+
+    // reg_rst_n before the edge that registers a table write's reg_req, WALL driven once reg_req is low
+    reg_write_word(REG_WALL, 32'h0);
+    wall_shadow = 1'b0;
+    for (int trial = 0; trial < 6; trial++) begin
+      index = $urandom_range(TABLE_ENTRIES - 1);
+      old_value = table_shadow[index];
+      new_value = ~old_value;
+      case (trial % 3)
+        0: fall_delay = 0.0;
+        1: fall_delay = reg_half;
+        default: fall_delay = 2.0 * reg_half - 0.2;
+      endcase
+
+      // The host drives just after the rising edge here instead of at the falling one, so that
+      // reg_rst_n can fall anywhere in the cycle before reg_req is registered.
+      @(posedge reg_clk);
+      #0.1;
+      reg_write = 1'b1;
+      reg_addr = table_address(index);
+      reg_wdata = {16'($urandom), new_value};
+      reg_req = 1'b1;
+      #(fall_delay);
+      reg_rst_n = 1'b0;
+
+      @(posedge reg_clk);
+      #0.1;
+      reg_req = 1'b0;
+      reg_write = 1'b1;
+      reg_addr = REG_WALL;
+      reg_wdata = 32'h1;
+      repeat (REG_RESET_CYCLES - 1) @(posedge reg_clk);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+
+      reg_access(1'b0, table_address(index), 32'h0, value, 1'b1);
+      if (value !== {16'h0, old_value} && value !== {16'h0, new_value}) begin
+        fail($sformatf("reg_rst_n %0.1f ns into the request of a write to 0x%04h: reads %08h, old %04h, new %04h",
+                       fall_delay, table_address(index), value, old_value, new_value));
+      end
+      table_shadow[index] = value[15:0];
+      reg_read_word(REG_WALL, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("reg_rst_n %0.1f ns into the request of a write to 0x%04h: WALL reads %08h, %s",
+                       fall_delay, table_address(index), value, "written from fields driven with reg_req low"));
+        reg_write_word(REG_WALL, 32'h0);
+      end
     end
 
     // rst_n alone in each clk cycle of a crossing, host keeps the handshake
