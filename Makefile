@@ -125,7 +125,7 @@ vt-$(1): eco-$(1)
 	@$$($(1)_env) NUM_THREADS=$$($(1)_late_threads) $(STAMP) $$($(1)_dir)/5_4_vt.stamp $(ENV_KEYS) \
 	  --log $$($(1)_dir)/logs/5_4_vt.log \
 	  --inputs $$($(1)_dir)/5_3_eco.odb $$($(1)_dir)/5_3_eco.spef $$($(1)_sdc) $$($(1)_sdc_shift) $(LIB) $(5) \
-	    flow/vt_eco.tcl flow/$(2)/setup.tcl \
+	    flow/lib/repair.tcl flow/vt_eco.tcl flow/$(2)/setup.tcl \
 	  --outputs $$($(1)_dir)/5_4_vt.odb $$($(1)_dir)/5_4_vt.rpt \
 	  -- $(RUN_OPENROAD) flow/vt_eco.tcl
 

@@ -19,8 +19,10 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-with_synchronizers_released {
-  repair_timing -setup -repair_tns 100
+with_block_setup_uncertainty {
+  with_synchronizers_released {
+    repair_timing -setup -repair_tns 100
+  }
 }
 
 # Hold in both modes

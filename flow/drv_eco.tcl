@@ -18,7 +18,7 @@ puts $handle [join [list \
   "# Written by flow/drv_eco.tcl: extraction of $from in a session of its own" \
   [list read_db $build/$from.odb] \
   "define_process_corner -ext_model_index 0 X" \
-  [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules] \
+  [list extract_parasitics -ext_model_file [stage_rcx_rules]] \
   [list write_spef $build/${from}_extracted.spef]] "\n"]
 close $handle
 exec openroad -no_init -exit $build/${to}_extract.tcl >@ stdout 2>@ stderr
@@ -76,7 +76,7 @@ proc larger_master {master} {
       if {![regexp "^${kind}x(\[0-9\]+)f?${suffix}\$" $name -> size] || $size <= $drive} {
         continue
       }
-      set barred 0
+      set barred [is_banned $name]
       foreach pattern $dont_use_cells {
         if {[string match $pattern $name]} {
           set barred 1

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 open_stage $::env(FLOW_FROM)
 
 # Every row is filled, since the deck reads an empty site as a well gap
-filler_placement $fill_cells
+filler_placement [stage_fill_cells]
 check_placement -verbose
 connect_supplies
 check_supplies
@@ -17,7 +17,7 @@ write_verilog $build/6_final.v
 
 # Extracted timing, the SPEF read for each corner on its own
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file [stage_rcx_rules]
 write_spef $build/6_final.spef
 foreach corner $::loaded_corners {
   read_spef -corner $corner $build/6_final.spef

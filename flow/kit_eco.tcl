@@ -4,6 +4,9 @@ source flow/lib/repair.tcl
 source flow/lib/eco.tcl
 source $::env(FLOW_KIT)
 
+# A level with stages after this one names its own database (FLOW_TO)
+set to [expr {[info exists ::env(FLOW_TO)] ? $::env(FLOW_TO) : "6_final"}]
+
 proc elapsed {step} {
   set now [clock seconds]
   puts [format "eco_step %s %d s" $step [expr {$now - $::step_start}]]
@@ -41,15 +44,6 @@ proc banned_counts {block} {
     }
   }
   return $counts
-}
-
-proc is_banned {master} {
-  foreach pattern $::kit_banned {
-    if {[string match $pattern $master]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 proc count_lines {prefix counts} {
@@ -129,17 +123,13 @@ read_db $build/kit_swapped.odb
 file delete $build/kit_swapped.odb
 puts [join [count_lines banned_after_swap [banned_counts [ord::get_db_block]]] "\n"]
 
-# Every read of the constraints sources the platform's RC again, so the kit's RC follows it each
-# time. Its set_layer_rc also writes the layers' capacitance into the database's technology, which
-# the written database then keeps. Its clock wire estimate gives way to the level's layer again.
-rename read_constraints read_platform_constraints
+# Every read of the constraints sources the kit's RC after the platform's (flow/lib/flow.tcl). Its
+# set_layer_rc also writes the layers' capacitance into the database's technology, which the
+# written database then keeps. Changed nets are estimated as in the post-route repair stage
+# (flow/route_eco.tcl): on M2 in the partition, where a level names a layer.
+rename read_constraints read_kit_constraints
 proc read_constraints {sdc} {
-  global kit_set_rc clock_wire_layer
-  read_platform_constraints $sdc
-  source $kit_set_rc
-  set_wire_rc -clock -layer $clock_wire_layer
-  # Changed nets are estimated as in the post-route repair stage (flow/route_eco.tcl): on M2 in
-  # the partition, where a level names a layer
+  read_kit_constraints $sdc
   if {[info exists ::estimate_layer] && $::estimate_layer ne ""} {
     set_wire_rc -signal -layer $::estimate_layer
   }
@@ -153,15 +143,7 @@ foreach layer $routing_layers {
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 
-# The kit's own list bars the LVT scan flops that this flow keeps, so the banned cells join the
-# flow's list instead. Names that the kit's Liberty no longer has would only warn.
-set dont_use {}
-foreach pattern [concat $dont_use_cells $kit_banned] {
-  if {[get_lib_cells -quiet */$pattern] ne ""} {
-    lappend dont_use $pattern
-  }
-}
-set_dont_use $dont_use
+set_dont_use [stage_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Layer capacitance in the database: M2 to M5 must read 8% above the frozen values
@@ -314,19 +296,16 @@ if {$reroute_all} {
     }
   }
 }
-detailed_route -output_drc $build/6_final.drc.rpt -droute_end_iter 64 -verbose 0
+detailed_route -output_drc $build/$to.drc.rpt -droute_end_iter 64 -verbose 0
 set violations [detailed_route_num_drvs]
 elapsed detailed_route
 
-# Fill, supplies and the checks of the final stage
-set fill {}
-foreach cell $fill_cells {
-  if {![is_banned $cell]} {
-    lappend fill $cell
-  }
+# Fill, supplies and the checks of the final stage. A level whose Vt-swap and electrical stages
+# follow leaves the fill to its final stage, since the electrical stage places new buffers.
+if {$to eq "6_final"} {
+  filler_placement [stage_fill_cells]
+  check_placement -verbose
 }
-filler_placement $fill
-check_placement -verbose
 connect_supplies
 check_supplies
 check_synchronizers
@@ -375,20 +354,22 @@ puts [join $frozen_lines "\n"]
 elapsed fill
 
 # The database and DEF are written before extraction, which drops the router's patches
-save_stage 6_final
-write_def $build/6_final.def
-write_verilog $build/6_final.v
+save_stage $to
+if {$to eq "6_final"} {
+  write_def $build/6_final.def
+  write_verilog $build/6_final.v
+}
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $build/6_final.spef
+write_spef $build/$to.spef
 foreach corner $loaded_corners {
-  read_spef -corner $corner $build/6_final.spef
+  read_spef -corner $corner $build/$to.spef
 }
 set timing_after [timing_lines kit_after_repair]
 elapsed final_extract
 
-report_stage 6_final [concat $capacitance_lines [count_lines banned_before $banned_before] \
+report_stage $to [concat $capacitance_lines [count_lines banned_before $banned_before] \
   [count_lines banned_after $banned_after] $frozen_lines [list "router_violations $violations" \
   "eco_changed_nets $changed" "resized_frozen_released $released"] $timing_before $timing_after]
 report_clock_skew

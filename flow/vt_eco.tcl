@@ -1,5 +1,6 @@
 # Vt-swap stage: setup repair on the routed database by Vt swaps alone
 source flow/lib/flow.tcl
+source flow/lib/repair.tcl
 
 set from [expr {[info exists ::env(FLOW_FROM)] ? $::env(FLOW_FROM) : "5_3_eco"}]
 set to [expr {[info exists ::env(FLOW_TO)] ? $::env(FLOW_TO) : "5_4_vt"}]
@@ -40,8 +41,10 @@ global_route -start_incremental
 # a change is swapped back, its new master barred, and the repair run again, three rounds at most.
 set barred {}
 for {set round 1} {$round <= 3} {incr round} {
-  with_synchronizers_released {
-    repair_timing -setup -sequence vt_swap -setup_margin $vt_setup_margin -repair_tns 100 -skip_pin_swap
+  with_block_setup_uncertainty {
+    with_synchronizers_released {
+      repair_timing -setup -sequence vt_swap -setup_margin $vt_setup_margin -repair_tns 100 -skip_pin_swap
+    }
   }
   set reverted 0
   foreach inst [$block getInsts] {

@@ -62,18 +62,37 @@ kit-eco-partition: kit-update $(if $(ECO_FROZEN_DEPS),final-partition)
 	  --outputs $(KIT_ECO_VIEW_FILES) \
 	  -- sh -c 'for corner in slow fast typical; do FLOW_VIEW_CORNER=$$corner $(RUN_OPENROAD) flow/kit_views.tcl || exit 1; done'
 
-# The top reads the partition through the views of the partition's ECO (FLOW_BLOCK_VIEWS)
+# The top reads the partition through the views of the partition's ECO (FLOW_BLOCK_VIEWS). Its
+# ECO routes every net again, so Vt swaps and electrical repair on the routed database's own
+# extraction follow, as in the frozen flow, and its final stage fills it.
+KIT_ECO_TOP_ENV := FLOW_LEVEL=pse FLOW_BUILD=$(KIT_ECO_TOP) NUM_THREADS=$(TOP_THREADS) FLOW_BLOCK_VIEWS=$(KIT_ECO_VIEWS) \
+	$(KIT_ECO_ENV)
+KIT_ECO_TOP_INPUTS := $(KIT_INPUTS) $(KIT_ECO_VIEW_FILES) $(SDC)/pse.func.sdc $(SDC)/pse.shift.sdc $(LIB) flow/pse/setup.tcl
+
 kit-eco-top: kit-eco-partition $(if $(ECO_FROZEN_DEPS),final-top)
 	@mkdir -p $(KIT_ECO_TOP)
-	@FLOW_LEVEL=pse FLOW_BUILD=$(KIT_ECO_TOP) NUM_THREADS=$(TOP_THREADS) FLOW_FROZEN_DB=$(BUILD)/pse/6_final.odb FLOW_BLOCK_VIEWS=$(KIT_ECO_VIEWS) \
-	  $(KIT_ECO_ENV) $(STAMP) $(KIT_ECO_TOP)/6_final.stamp $(ENV_KEYS) FLOW_FROZEN_DB FLOW_BLOCK_VIEWS FLOW_KIT \
-	  --log $(KIT_ECO_TOP)/logs/6_final.log \
-	  --inputs $(BUILD)/pse/6_final.odb $(KIT_INPUTS) $(KIT_ECO_VIEW_FILES) $(SDC)/pse.func.sdc $(SDC)/pse.shift.sdc \
-	    $(LIB) flow/lib/repair.tcl flow/lib/eco.tcl flow/kit_eco.tcl flow/kit_extract.tcl flow/pse/kit_eco.tcl \
-	    flow/pse/setup.tcl \
+	@$(KIT_ECO_TOP_ENV) FLOW_FROZEN_DB=$(BUILD)/pse/6_final.odb FLOW_TO=6_1_kit $(STAMP) $(KIT_ECO_TOP)/6_1_kit.stamp \
+	  $(ENV_KEYS) FLOW_FROZEN_DB FLOW_BLOCK_VIEWS FLOW_KIT FLOW_TO --log $(KIT_ECO_TOP)/logs/6_1_kit.log \
+	  --inputs $(BUILD)/pse/6_final.odb $(KIT_ECO_TOP_INPUTS) flow/lib/repair.tcl flow/lib/eco.tcl flow/kit_eco.tcl \
+	    flow/kit_extract.tcl flow/pse/kit_eco.tcl \
+	  --outputs $(KIT_ECO_TOP)/6_1_kit.odb $(KIT_ECO_TOP)/6_1_kit.spef $(KIT_ECO_TOP)/6_1_kit.rpt \
+	  -- $(RUN_OPENROAD) flow/pse/kit_eco.tcl
+	@$(KIT_ECO_TOP_ENV) FLOW_FROM=6_1_kit FLOW_TO=6_2_vt $(STAMP) $(KIT_ECO_TOP)/6_2_vt.stamp \
+	  $(ENV_KEYS) FLOW_BLOCK_VIEWS FLOW_KIT FLOW_FROM FLOW_TO --log $(KIT_ECO_TOP)/logs/6_2_vt.log \
+	  --inputs $(KIT_ECO_TOP)/6_1_kit.odb $(KIT_ECO_TOP)/6_1_kit.spef $(KIT_ECO_TOP_INPUTS) flow/lib/repair.tcl flow/vt_eco.tcl \
+	  --outputs $(KIT_ECO_TOP)/6_2_vt.odb $(KIT_ECO_TOP)/6_2_vt.rpt \
+	  -- $(RUN_OPENROAD) flow/vt_eco.tcl
+	@$(KIT_ECO_TOP_ENV) FLOW_FROM=6_2_vt FLOW_TO=6_3_drv $(STAMP) $(KIT_ECO_TOP)/6_3_drv.stamp \
+	  $(ENV_KEYS) FLOW_BLOCK_VIEWS FLOW_KIT FLOW_FROM FLOW_TO --log $(KIT_ECO_TOP)/logs/6_3_drv.log \
+	  --inputs $(KIT_ECO_TOP)/6_2_vt.odb $(KIT_ECO_TOP_INPUTS) flow/lib/eco.tcl flow/drv_eco.tcl \
+	  --outputs $(KIT_ECO_TOP)/6_3_drv.odb $(KIT_ECO_TOP)/6_3_drv.rpt \
+	  -- $(RUN_OPENROAD) flow/drv_eco.tcl
+	@$(KIT_ECO_TOP_ENV) FLOW_FROM=6_3_drv $(STAMP) $(KIT_ECO_TOP)/6_final.stamp \
+	  $(ENV_KEYS) FLOW_BLOCK_VIEWS FLOW_KIT FLOW_FROM --log $(KIT_ECO_TOP)/logs/6_final.log \
+	  --inputs $(KIT_ECO_TOP)/6_3_drv.odb $(KIT_ECO_TOP_INPUTS) flow/final.tcl \
 	  --outputs $(KIT_ECO_TOP)/6_final.odb $(KIT_ECO_TOP)/6_final.def $(KIT_ECO_TOP)/6_final.v \
 	    $(KIT_ECO_TOP)/6_final.spef $(KIT_ECO_TOP)/6_final.rpt \
-	  -- $(RUN_OPENROAD) flow/pse/kit_eco.tcl
+	  -- $(RUN_OPENROAD) flow/final.tcl
 	@$(STAMP) $(KIT_ECO_TOP)/6_final_gds.stamp --env FLOW_HOME --log $(KIT_ECO_TOP)/logs/6_final_gds.log \
 	  --inputs $(KIT_ECO_TOP)/6_final.def flow/stream_gds.sh $(KIT_ECO_VIEWS)/pse_partition.lef \
 	    $(KIT_ECO_PARTITION)/6_final.gds \

@@ -10,11 +10,12 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_JOBS ?= 4
 OWN := $(BUILD)/own_checks
 STATUS := $(BUILD)/signoff_status
-SIGNOFF_STEPS := signoff-partition signoff-top signoff-partition-eco signoff-top-eco banned-cells own-checks
+SIGNOFF_STEPS := signoff-partition signoff-top signoff-partition-eco signoff-top-eco banned-cells own-checks own-checks-eco
 
 .PHONY: signoff signoff-steps signoff-partition signoff-top own-checks check-floorplan-partition check-floorplan-top \
 	scan-shift-partition scan-shift-top four-state clocks-partition clocks-top slvt-partition slvt-top \
-	flat-timing ir-sum signoff-partition-eco signoff-top-eco $(addprefix step-,$(SIGNOFF_STEPS))
+	flat-timing ir-sum signoff-partition-eco signoff-top-eco own-checks-eco scan-shift-partition-eco scan-shift-top-eco \
+	slvt-partition-eco slvt-top-eco flat-timing-eco ir-sum-eco $(addprefix step-,$(SIGNOFF_STEPS))
 
 signoff:
 	@rm -rf $(STATUS)
@@ -28,7 +29,7 @@ signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
 define signoff_step
 step-$(1): $(2)
 	@mkdir -p $(STATUS)
-	@$(MAKE) --no-print-directory $(if $(filter own-checks,$(1)),-k) $(1); echo $$$$? > $(STATUS)/$(1)
+	@$(MAKE) --no-print-directory $(if $(filter own-checks%,$(1)),-k) $(1); echo $$$$? > $(STATUS)/$(1)
 endef
 
 $(eval $(call signoff_step,signoff-partition,gds-partition))
@@ -37,6 +38,7 @@ $(eval $(call signoff_step,signoff-partition-eco,kit-eco-partition))
 $(eval $(call signoff_step,signoff-top-eco,kit-eco-top step-signoff-partition-eco))
 $(eval $(call signoff_step,banned-cells,kit-eco-top))
 $(eval $(call signoff_step,own-checks,gds-top step-signoff-top))
+$(eval $(call signoff_step,own-checks-eco,kit-eco-top step-signoff-top-eco))
 
 signoff-partition:
 	signoff run signoff/pse_partition.toml -j $(SIGNOFF_CORES)
@@ -99,3 +101,31 @@ flat-timing:
 ir-sum:
 	$(PYTHON) scripts/ir_flat_sum.py --partition $(BUILD)/signoff/pse_partition/report.json \
 	  --top $(BUILD)/signoff/pse/report.json
+
+# the same hierarchy checks on the kit-update ECO of both levels, timed with the updated kit
+ECO_OWN := $(BUILD)/own_checks_eco
+
+own-checks-eco: scan-shift-partition-eco scan-shift-top-eco slvt-partition-eco slvt-top-eco flat-timing-eco ir-sum-eco
+
+scan-shift-partition-eco:
+	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/pse_partition_eco/6_final.odb pse_partition \
+	  --chains $(BUILD)/pse_partition/scan_chains.txt --build $(ECO_OWN)/scan_shift/pse_partition
+
+scan-shift-top-eco:
+	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/pse_eco/6_final.odb pse --chains $(BUILD)/pse/scan_chains.txt \
+	  --block $(BUILD)/pse_partition_eco/6_final.odb --block-chains $(BUILD)/pse_partition/scan_chains.txt \
+	  --build $(ECO_OWN)/scan_shift/pse
+
+slvt-partition-eco:
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/pse_partition_eco/6_final.odb
+
+slvt-top-eco:
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/pse_eco/6_final.odb
+
+flat-timing-eco:
+	FLAT_KIT=$(BUILD)/kit_update/kit.tcl scripts/flat_timing.sh $(BUILD)/signoff/pse_eco $(BUILD)/signoff/pse_partition_eco \
+	  $(ECO_OWN)/flat_timing
+
+ir-sum-eco:
+	$(PYTHON) scripts/ir_flat_sum.py --eco --partition $(BUILD)/signoff/pse_partition_eco/report.json \
+	  --top $(BUILD)/signoff/pse_eco/report.json

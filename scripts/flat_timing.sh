@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: scripts/flat_timing.sh TOP PARTITION OUT (each level a sign-off run folder or a placed .odb)
+# usage: [FLAT_KIT=kit.tcl] scripts/flat_timing.sh TOP PARTITION OUT (each level a sign-off run folder or a placed .odb)
 set -u
 if [ $# -ne 3 ]; then
   echo "usage: scripts/flat_timing.sh TOP PARTITION OUT" >&2
@@ -8,9 +8,17 @@ fi
 top_input=$(realpath -m "$1")
 partition_input=$(realpath -m "$2")
 out=$(realpath -m "$3")
+[ -n "${FLAT_KIT:-}" ] && FLAT_KIT=$(realpath -m "$FLAT_KIT")
 cd "$(dirname "$0")/.."
 mkdir -p "$out" || exit 1
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+if [ -n "${FLAT_KIT:-}" ]; then
+  if [ ! -r "$FLAT_KIT" ]; then
+    echo "FAIL  flat_timing: cannot run: the kit $FLAT_KIT is missing"
+    exit 1
+  fi
+  export FLAT_KIT
+fi
 
 # A placed database has no extracted parasitics yet, so its netlist and a placement estimate
 # are written first. ASAP7 has one set of RC rules, so the estimate serves both corners.

@@ -13,7 +13,14 @@ source flow/lib/kit.tcl
 source flow/pse_partition/setup.tcl
 # the kit's known Liberty warning (timing group from an output port)
 suppress_msg 1212
-foreach lib [kit_liberty [dict get {slow SS fast FF} $corner] $vt_repair] {
+# The kit-update ECO is timed with the updated kit's Liberty files (FLAT_KIT, its kit.tcl)
+if {[info exists ::env(FLAT_KIT)]} {
+  source $::env(FLAT_KIT)
+  set cell_libs [expr {$corner eq "fast" ? $kit_libs_fast : $kit_libs_slow}]
+} else {
+  set cell_libs [kit_liberty [dict get {slow SS fast FF} $corner] $vt_repair]
+}
+foreach lib $cell_libs {
   read_liberty $lib
 }
 foreach {lib_slow lib_fast} $macro_libs {

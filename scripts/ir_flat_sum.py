@@ -41,19 +41,23 @@ def main():
     parser.add_argument("--partition", type=Path, default=ROOT / "build/signoff/pse_partition/report.json")
     parser.add_argument("--top", type=Path, default=ROOT / "build/signoff/pse/report.json")
     parser.add_argument("--budget", type=float, default=BUDGET_PCT, help="per-rail budget in percent of the supply")
+    parser.add_argument("--eco", action="store_true", help="the reports are of the kit-update ECO's runs")
     args = parser.parse_args()
+    suffix = "_eco" if args.eco else ""
+    partition_name = "pse_partition" + suffix
+    top_name = "pse" + suffix
 
     try:
-        partition = drop(args.partition, "pse_partition")
-        top = drop(args.top, "pse")
+        partition = drop(args.partition, partition_name)
+        top = drop(args.top, top_name)
     except CannotRun as error:
         print(f"FAIL  ir_flat_sum: cannot run: {error}")
         sys.exit(1)
 
     # Each figure is the worse of the level's two rails, so the sum is an upper bound for either rail.
     total = partition[0] + top[0]
-    for name, (value, status, verdict) in (("pse_partition", partition), ("pse", top)):
-        print(f"      {name:14} ir_drop_pct {value:.3f} (ir {status}, run {verdict})")
+    for name, (value, status, verdict) in ((partition_name, partition), (top_name, top)):
+        print(f"      {name:18} ir_drop_pct {value:.3f} (ir {status}, run {verdict})")
     verdict = "PASS" if total <= args.budget else "FAIL"
     print(f"{verdict:5} ir_flat_sum: {partition[0]:.3f}% + {top[0]:.3f}% = {total:.3f}% of the supply (at most {args.budget:g}%)")
     sys.exit(0 if verdict == "PASS" else 1)

@@ -8,10 +8,17 @@ source flow/lib/kit.tcl
 source flow/$level/setup.tcl
 set_thread_count $::env(NUM_THREADS)
 
+# The kit-update ECO's stages read the updated kit: its LEFs, its Liberty without the banned cells
+# and its RC
+if {[info exists ::env(FLOW_KIT)]} {
+  source $::env(FLOW_KIT)
+}
+
 proc read_views {{corners {slow fast}}} {
   global tech_lef cell_lefs macro_lefs vt_repair macro_libs
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
+  set kit [info exists ::kit_tech_lef]
+  read_lef [expr {$kit ? $::kit_tech_lef : $tech_lef}]
+  foreach lef [concat [expr {$kit ? $::kit_sc_lefs : $cell_lefs}] $macro_lefs] {
     read_lef $lef
   }
 
@@ -21,7 +28,8 @@ proc read_views {{corners {slow fast}}} {
   set ::loaded_corners $corners
   set kit_corner {slow SS fast FF typical TT}
   foreach corner $corners {
-    foreach lib [kit_liberty [dict get $kit_corner $corner] $vt_repair] {
+    set libs [expr {$kit ? [set ::kit_libs_$corner] : [kit_liberty [dict get $kit_corner $corner] $vt_repair]}]
+    foreach lib $libs {
       read_liberty -corner $corner $lib
     }
   }
@@ -67,6 +75,12 @@ proc read_constraints {sdc} {
     set_timing_derate -cell_delay -early 0.90 $srams
     set_timing_derate -cell_delay -late 1.10 $srams
   }
+
+  # The updated kit's RC follows the platform's, and its clock wire estimate gives way to the level's
+  if {[info exists ::kit_set_rc]} {
+    source $::kit_set_rc
+    set_wire_rc -clock -layer $clock_wire_layer
+  }
 }
 
 proc open_stage {stage} {
@@ -77,8 +91,49 @@ proc open_stage {stage} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-  set_dont_use $dont_use_cells
+  set_dont_use [stage_dont_use]
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc is_banned {master} {
+  if {[info exists ::kit_banned]} {
+    foreach pattern $::kit_banned {
+      if {[string match $pattern $master]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc stage_rcx_rules {} {
+  return [expr {[info exists ::kit_rcx_rules] ? $::kit_rcx_rules : "$::platform_dir/rcx_patterns.rules"}]
+}
+
+proc stage_fill_cells {} {
+  set fill {}
+  foreach cell $::fill_cells {
+    if {![is_banned $cell]} {
+      lappend fill $cell
+    }
+  }
+  return $fill
+}
+
+# The kit's own list bars the LVT scan flops that this flow keeps, so the banned cells join the
+# flow's list instead. Names that the kit's Liberty no longer has would only warn.
+proc stage_dont_use {} {
+  global dont_use_cells
+  if {![info exists ::kit_banned]} {
+    return $dont_use_cells
+  }
+  set patterns {}
+  foreach pattern [concat $dont_use_cells $::kit_banned] {
+    if {[get_lib_cells -quiet */$pattern] ne ""} {
+      lappend patterns $pattern
+    }
+  }
+  return $patterns
 }
 
 proc save_stage {stage} {

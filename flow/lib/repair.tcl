@@ -16,8 +16,10 @@ proc repair_sequence {} {
   }
   read_constraints $sdc_func
   set_propagated_clock [all_clocks]
-  with_synchronizers_released {
-    repair_timing -setup -repair_tns 100
+  with_block_setup_uncertainty {
+    with_synchronizers_released {
+      repair_timing -setup -repair_tns 100
+    }
   }
 
   # Hold in both modes, shift first (see the clock tree stage)
@@ -32,9 +34,46 @@ proc repair_sequence {} {
   # Hold buffers lengthen a few setup paths, which get one more pass
   read_constraints $sdc_func
   set_propagated_clock [all_clocks]
-  with_synchronizers_released {
-    repair_timing -setup -repair_tns 100 -skip_pin_swap
+  with_block_setup_uncertainty {
+    with_synchronizers_released {
+      repair_timing -setup -repair_tns 100 -skip_pin_swap
+    }
   }
+}
+
+# Setup repair at the level's margin for paths out of hardened blocks
+# Where the level sets block_setup_uncertainty (the top), the clock pins of the registers that a
+# block's outputs reach take that setup uncertainty, for the repair alone. Through the block's view
+# such a path reads better than flat: u_part4's xbar_out_valid into u_crossbar.source_target[42]
+# read met at the twelfth pass's top and -2.1 ps in flat timing at SS.
+proc with_block_setup_uncertainty {body} {
+  set pins {}
+  if {[info exists ::block_setup_uncertainty]} {
+    set outputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] in $::macro_names} {
+        set outputs [concat $outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
+      }
+    }
+    if {[llength $outputs] == 0} {
+      utl::error FLW 37 "block_setup_uncertainty is set but no output of $::macro_names was found"
+    }
+    foreach path [find_timing_paths -through $outputs -path_delay max -group_path_count 1000000 \
+                    -endpoint_path_count 1] {
+      set pin [get_property $path endpoint_clock_pin]
+      if {$pin ne "" && [get_property [get_cells -of_objects $pin] ref_name] ni $::macro_names} {
+        lappend pins $pin
+      }
+    }
+    set pins [lsort -unique $pins]
+    puts "block_setup_uncertainty $::block_setup_uncertainty ps on [llength $pins] register clock pins"
+    set_clock_uncertainty -setup $::block_setup_uncertainty $pins
+  }
+  set status [catch {uplevel 1 $body} result options]
+  if {[llength $pins] > 0} {
+    unset_clock_uncertainty -setup $pins
+  }
+  return -options $options $result
 }
 
 # Hold repair at the level's margin

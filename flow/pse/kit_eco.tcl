@@ -1,11 +1,6 @@
 # pse: kit update ECO on the final database
 source flow/lib/flow.tcl
 
-# The partition's views come from its own kit ECO
-set block_views $::env(FLOW_BLOCK_VIEWS)
-set macro_libs [list $block_views/pse_partition_slow.lib $block_views/pse_partition_fast.lib]
-set macro_lefs [list $block_views/pse_partition.lef]
-
 # Global routing adjustment and setup margin of the post-route repair stage
 set route_adjustment 0.25
 set setup_margin 30

@@ -7,8 +7,12 @@ set rtl_files [concat $rtl/common/pse_pkg.sv \
 set black_boxes {pse_partition}
 set keep_modules {}
 
-# The partition's views come from its placed database
+# The partition's views come from its final database, and in the kit-update ECO from the
+# partition's own ECO (FLOW_BLOCK_VIEWS)
 set block_views $::env(FLOW_BLOCKS)/pse_partition/views
+if {[info exists ::env(FLOW_BLOCK_VIEWS)]} {
+  set block_views $::env(FLOW_BLOCK_VIEWS)
+}
 set macro_names {pse_partition}
 set macro_libs [list $block_views/pse_partition_slow.lib $block_views/pse_partition_fast.lib]
 set macro_lefs [list $block_views/pse_partition.lef]
@@ -137,6 +141,10 @@ set hold_margin 10
 # partition's view (flow/lib/repair.tcl, repair_hold)
 set block_hold_uncertainty 28
 set block_clock_pin clk
+# Paths out of the partitions are repaired with 43 ps of setup uncertainty at the capturing
+# registers' clock pins (the SDC's 28 plus 15), since flat timing read one of them 7.6 ps or more
+# worse than the top through the view (flow/lib/repair.tcl, with_block_setup_uncertainty)
+set block_setup_uncertainty 43
 
 # Hold repair at the top may use the RVT delay cells, which the kit's *xp* pattern bars. With
 # BUFx2 alone the repaired top held 5,807 hold buffers, 1,456 of them within 50 um of the west
