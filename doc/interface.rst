@@ -86,8 +86,8 @@ Potential stream
 pot_valid rises when the first potential beat is ready. While pot_valid is high and pot_ready low,
 pot_valid stays high and pot_data holds its value. pot_ready may stay low for any number of cycles, and
 the unload waits without losing a beat, because the partitions read only when the potential FIFO has
-room. pot_valid can fall between beats even while pot_ready is high, since the unload paces itself by
-the FIFO's credits.
+room. pot_valid can fall between beats only in the 16 cycles after pot_ready was low. While pot_ready
+stays high, the unload moves one beat a cycle.
 
 
 Register port
@@ -99,7 +99,7 @@ Protocol
 An access is a four-phase handshake on reg_clk:
 
 1. The host drives reg_write, reg_addr and reg_wdata and raises reg_req. It holds all four until
-   reg_ack is high.
+   reg_ack is high. While reg_req is low, reg_write, reg_addr and reg_wdata are free.
 2. The port raises reg_ack. For a read, reg_rdata is valid while reg_ack is high.
 3. The host lowers reg_req.
 4. The port lowers reg_ack. The host may raise reg_req for the next access only after reg_ack is low.
@@ -134,9 +134,10 @@ Bits that a register does not define read 0 and ignore writes. A write to a read
 unmapped index is ignored, and an unmapped index reads 0 (0x310 to 0x31F are unmapped).
 
 SOLVE_CYCLES is cleared when a solve is accepted. It counts the clk cycles from the one in which the
-first charge beat is taken to the one in which the last potential beat is taken, both included. During
-a solve it reads the running count, and afterwards it holds the final one. SOLVE_COUNT increments when
-the last potential beat of a solve has left.
+first charge beat is taken to the one in which the last potential beat is taken, both included, so a
+solve with both streams at full rate reads 35,137. During a solve it reads the running count, and
+afterwards it holds the final one. SOLVE_COUNT increments at the second rising clk edge after the one
+that takes the last potential beat of a solve, the edge at which SOLVING falls.
 
 The eigenvalue tables hold Q3.13 values and have no reset. They are undefined after power-up and keep
 their contents through both resets, so the host must write all 80 entries before the first refill. For
@@ -155,7 +156,8 @@ STATUS
 ===== ============= ================================================================================
 bit   name          set while
 ===== ============= ================================================================================
-0     SOLVING       a solve runs, from its acceptance until its last potential beat has been taken
+0     SOLVING       from its acceptance until the second rising clk edge after the one that takes its last
+                    potential beat
 1     REFILLING     a refill runs
 2     SET_VALID     the active Green's set is valid
 3     SWAP_PENDING  a refill has completed since the last swap, and the next solve start will use it
@@ -211,7 +213,7 @@ table or WALL write during a refill                      takes effect and aborts
                                                          ABORTED sets and the target set stays invalid. The active
                                                          set is untouched
 table read during a refill                               returns the entry and does not disturb the refill
-CTRL bit 0 while a solve runs                            ignored, without a refusal or any STATUS change
+CTRL bit 0 while a solve runs (SOLVING reads 1)          ignored, without a refusal or any STATUS change
 CTRL bit 0 with no valid active set                      refused. REFUSED sets, and SOLVING and chg_ready stay low
 CTRL bit 1 while a refill runs                           the refill restarts from its first k-point into the same
                                                          bank, with the current WALL and tables (not an abort)
@@ -239,14 +241,21 @@ Resets
 ======
 
 Both resets are synchronized on both edges inside the block, so clk must run while rst_n is low and
-reg_clk while reg_rst_n is low. They may be asserted and released in any order or together.
+reg_clk while reg_rst_n is low. Outside its reset either clock may stop. The block waits for it and
+loses nothing. The resets may be asserted and released in any order or together, except at power-up,
+when the reg_clk side's request and held fields have random values until reg_rst_n acts. At power-up,
+release rst_n no earlier than four reg_clk cycles after reg_rst_n has fallen.
 
-============= ================= ===================================================================
-reset         minimum length    clears its domain
-============= ================= ===================================================================
-rst_n         16 clk cycles     by the fifth rising clk edge after it falls (the top one edge earlier)
-reg_rst_n     4 reg_clk cycles  by the fourth rising reg_clk edge after it falls
-============= ================= ===================================================================
+============= ============================================ ===========================================
+reset         minimum length                               clears its domain
+============= ============================================ ===========================================
+rst_n         16 clk cycles, and at least 3 reg_clk        by the fifth rising clk edge after it falls
+              cycles plus 3 clk cycles                     (the top one edge earlier)
+reg_rst_n     4 reg_clk cycles, and at least 1 reg_clk     by the fourth rising reg_clk edge after it
+              cycle plus 8 clk cycles                      falls
+============= ============================================ ===========================================
+
+At the rated clocks the first figure of each is the longer one.
 
 rst_n alone
 -----------
@@ -260,22 +269,26 @@ From the fifth rising clk edge after rst_n falls at the latest, chg_ready and po
 they stay low after the release until a new solve loads or unloads. The clk side of the register port
 acknowledges nothing while it is in reset.
 
-An access in flight when rst_n falls is acknowledged once. It takes effect after the reset, unless its
-acknowledge had already reached the reg_clk side, in which case it took effect before the reset. An
-effect made before the reset is cleared by it, except a write to a table entry, which stays. The reg_clk
+An access in flight when rst_n falls is acknowledged once. If reg_ack rises before rst_n has been
+released for one reg_clk cycle plus two clk cycles, the access took effect before the reset, and if
+later, after it. An effect made before the reset is cleared by it, except a write to a table entry,
+which stays. The reg_clk
 side and the pass-through are not affected.
 
 reg_rst_n alone
 ---------------
 
-Only the reg_clk side of the register port is cleared, that is its request, reg_ack and its state. The captured
-address and data and reg_rdata keep their values. An access that the port had already passed to the
-clk domain is made there completely but not acknowledged. An access not yet passed on is dropped.
-Nothing is made in part.
+Only the reg_clk side of the register port is cleared, that is its request, reg_ack and its state. The
+captured address and data keep their values. reg_rdata is defined only while reg_ack is high, and a
+read cut short by the reset can load it. An access that the port had already passed to the clk domain
+is made there completely but not acknowledged. An access not yet passed on is dropped. Nothing is made
+in part.
 
-A request raised while reg_rst_n is low is ignored for as long as the reset lasts. If reg_req is still
-high when the port leaves reset, it is taken as a new access, so the host should lower reg_req during a
-reset. Solves, refills and streams go on unaffected.
+The reset reaches the port through a two-flop synchronizer. An access whose reg_req is high at the
+first or second rising reg_clk edge after reg_rst_n falls may still be made, completely. A request
+raised after the second edge is ignored until the release. If reg_req is still high when the port
+leaves reset, it is taken as a new access, so the host should lower reg_req during a reset. Solves,
+refills and streams go on unaffected.
 
 Both together
 -------------
@@ -335,6 +348,14 @@ test_mode          in    1      forces all clock gates open
 scan_in            in    4      scan chain inputs
 scan_out           out   4      scan chain outputs
 ================== ===== ====== ====================================================================
+
+The top drives these inputs by the following rules, which an integrator of the partition's views must
+keep too. seq_phase is taken only with seq_start, seq_hold acts only in the unload, and the xbar_in and
+green fields are ignored while their valid is low. rst_n stays low for at least 16 cycles. In the load,
+words arrive at most one every second cycle. seq_start may come in any cycle after the seq_done that
+ends the previous phase. seq_wall and seq_green_bank do not change from the load's seq_start to the
+unload's seq_done, and while a solve runs, refill factors go only to the bank that is not
+seq_green_bank. A refill may start again at factor 0 of any word.
 
 The phase codes are those of ``pse_pkg``, listed with the phases in the specification. A phase is done
 when every issue has been written and the conflict buffer is empty. The load is done when 1,024 words have been written.

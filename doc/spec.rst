@@ -437,8 +437,9 @@ The table gives the model's estimate of each phase at CONFLICT_DEPTH 8, the hard
 cosine walls (sine walls give the same total). The model follows the conflict buffer and the issue
 decision cycle by cycle, with the two drains staged a cycle ahead. The conflicts column counts the
 writes that went to the buffer and the stalls column the cycles in which the issue unit waited for it.
-The testbench measures the real figure, ``FIGURE solve_cycles`` of its workload run, from the first
-charge beat accepted to the last potential beat accepted.
+The testbench measures the real figure, ``FIGURE solve_cycles`` of its workload run, as the
+difference between the cycle of the first charge beat and that of the last potential beat. SOLVE_CYCLES
+counts both of those cycles, so it reads one more.
 
 =================== ======== ========== ======= ====================================
 phase               cycles   conflicts  stalls  basis
@@ -468,7 +469,8 @@ within 100 cycles of the measured figure.
 The model counts the unload at one beat a cycle. The credit loop of the RTL takes about eleven cycles
 from a read strobe to the returned credit (two of them the partition's read-data stages, one the
 registered pot_ready), so the port holds twelve credits in six slots and sustains one beat a cycle
-while pot_ready stays high. With the eight credits of the earlier four-slot port the unload took about
+while pot_ready stays high. In the 16 cycles after pot_ready was low, pot_valid can fall between
+beats while the credits come back. With the eight credits of the earlier four-slot port the unload took about
 2,820 cycles. The testbench measures 35,136 cycles a solve at depth 8, the hardened depth, which leaves
 4,864 cycles (12%) below the limit.
 
@@ -588,13 +590,18 @@ gate see the reset.
 The minimum lengths follow from what each reset must clear.
 
 * reg_rst_n, 4 reg_clk cycles: one cycle to sample an assertion that can come at any time, two through
-  the synchronizer, and one for the port's registers to take the reset.
+  the synchronizer, and one for the port's registers to take the reset. It must also last at least one
+  reg_clk cycle plus eight clk cycles, since the reg side must stay in reset until the clk side's
+  answer to an access passed on at the fall has come and gone through the acknowledge synchronizer.
+  At the rated clocks the 4 reg_clk cycles are the longer figure.
 * rst_n, 16 clk cycles: the reset path alone needs five (sampling, two synchronizer flops, the top's
   register and the partition's). The longer need is the register-port handshake. If the clk side has
   just acknowledged an access when its reset begins, it must stay in reset until the reg side has seen
   the acknowledge and dropped its request, or the access would be replayed after the reset. That takes
   up to three reg_clk cycles for the acknowledge to cross and be acted on (12 ns) and three clk cycles
-  for the dropped request to cross back (2.8 ns), 14.8 ns in all, which is 15.8 clk cycles.
+  for the dropped request to cross back (2.8 ns), 14.8 ns in all, which is 15.8 clk cycles. At other
+  clock ratios rst_n must therefore last at least 3 reg_clk cycles plus 3 clk cycles as well as 16 clk
+  cycles.
 
 Register-port crossing
 ----------------------
@@ -604,9 +611,10 @@ read data are held stable by the protocol and cross as qualified data.
 
 The reg_clk side registers reg_req and runs three states:
 
-* IDLE: when the registered request is high and the synchronized acknowledge is low, it captures
-  reg_write, reg_addr and reg_wdata (registers without reset), raises its request level and goes to
-  WAIT.
+* IDLE: when the registered request is high, reg_req is still high and the synchronized acknowledge
+  is low, it captures reg_write, reg_addr and reg_wdata (registers without reset), raises its request
+  level and goes to WAIT. The host may lower reg_req at reg_rst_n without an acknowledge and then drive
+  the fields freely, so fields on the pins after reg_req has fallen are never taken.
 * WAIT: when the synchronized acknowledge rises, it drops the request level, captures the read data,
   raises reg_ack and goes to HOLD.
 * HOLD: when reg_req falls, it lowers reg_ack and returns to IDLE.
@@ -761,13 +769,17 @@ Threshold voltages and ECO readiness
 ====================================
 
 Flops and clock buffers are LVT. SLVT is left to timing repair and must stay at or below 25% of the
-cells. Each partition and the top carry spare cells, and the butterfly multiplier keeps at least 40 ps
-of placed setup slack. The reserve is there because the later kit update lands on the multiplier twice:
-it bans all SLVT flops and the x1 SLVT buffers and inverters, and it raises M2 to M5 capacitance by 8%.
+cells. The later kit update lands on the butterfly multiplier twice: it bans all SLVT flops and the x1
+SLVT buffers and inverters, and it raises M2 to M5 capacitance by 8%. The plan kept a 40 ps reserve of
+placed setup slack on the multiplier and spare cells at each level for it, and neither is in the
+design. No level carries spare cells, and the multiplier's worst placed setup slack is +3.7 ps at SS
+(the partition's placed database built at commit 5482093, the design's worst being +0.8 ps). The ECO
+closes the multiplier by sizing and Vt swaps instead.
 
 The ECO works on each level's frozen routed database. It swaps banned cells in place for their LVT
 twins, then sizes and buffers for the added capacitance, with the unchanged cells locked so that at
 least 90% of the frozen instances stay where they are. The frozen RTL and scripts stay as they are.
 
 The SRAM macros have a typical view only (218 ps clock to output). Sign-off derates them by 10%, and
-each figure on a path through them is an estimate.
+each figure on a path through them is an estimate. The derate scales the macros' delay arcs only. Their
+setup and hold checks stay at the typical library's flat 50 ps at every corner.
