@@ -424,8 +424,9 @@ Further findings came from the sixth pass.
      - The butterfly registers w as its nine Booth digits in stage A (commit 0932124), with the
        same latency and 35,136 cycles in the bench.
      - The paths from the digit registers read -6.3 ps on the rebuilt partition without post-route
-       repair, and the worst M1 paths now start at the x operand (-60.6 ps). The specification's
-       40 ps of placed margin on the multiplier is not shown yet (2026-12-25-seventh-pass).
+       repair, and the worst M1 paths now start at the x operand (-60.6 ps). The plan's 40 ps of
+       placed margin on the multiplier is not met: +3.7 ps at SS on the placed partition of commit
+       5482093 (specification, Threshold voltages and ECO readiness).
    * - C-19
      - The top's detailed routing did not converge: 1,477 markers after 12 iterations that grew to
        over 14 minutes each with 2.7 of 10 threads busy. 1,456 BUFx2 hold buffers stood on the
