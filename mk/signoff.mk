@@ -8,6 +8,8 @@
 
 SIGNOFF_CORES ?= 4
 SIGNOFF_JOBS ?= 4
+# for example --record, which writes each run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 OWN := $(BUILD)/own_checks
 STATUS := $(BUILD)/signoff_status
 SIGNOFF_STEPS := signoff-partition signoff-top signoff-partition-eco signoff-top-eco banned-cells own-checks own-checks-eco
@@ -41,17 +43,17 @@ $(eval $(call signoff_step,own-checks,gds-top step-signoff-top))
 $(eval $(call signoff_step,own-checks-eco,kit-eco-top step-signoff-top-eco))
 
 signoff-partition:
-	signoff run signoff/pse_partition.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/pse_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/pse.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/pse.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # the kit-update ECO of each level, against the updated kit
 signoff-partition-eco:
-	signoff run signoff/pse_partition_eco.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/pse_partition_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-eco:
-	signoff run signoff/pse_eco.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/pse_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 own-checks: check-floorplan-partition check-floorplan-top scan-shift-partition scan-shift-top four-state \
 	clocks-partition clocks-top slvt-partition slvt-top flat-timing ir-sum
