@@ -153,6 +153,13 @@ top         sign-off   89c18ff      5.5       0          2.7        --         0
 top         drv        5843e89      5.5       0          2.7        --         0         2.2%  7,434 um2    2026-12-27-twelfth-pass (4 threads; place19617 sized; --only electrical,slack pass)
 top         kit ECO    89c18ff      -10.2     -37        1.2        --         0         2.0%  7,467 um2    2026-12-27-twelfth-pass (53 swapped; 99.95% unmoved)
 top         ECO s-off  89c18ff      -8.5      -27        1.2        --         not run   --    7,467 um2    2026-12-27-twelfth-pass (--only, no DRC; FAIL: gatesim seed3, slack, 2 slew pins)
+partition   final      2bc4801 (8)  1.1       0          8.8        --         0         2.7%  4,721 um2    2026-12-27-thirteenth-pass (rebuilt by make from an empty folder)
+partition   sign-off   2bc4801 (8)  1.1       0          8.8        --         0         3.2%  4,721 um2    2026-12-27-thirteenth-pass (SIGNOFF PASS, 28 checks)
+partition   ECO s-off  2bc4801 (8)  4.1       0          14.5       --         0         3.6%  4,724 um2    2026-12-27-thirteenth-pass (SIGNOFF PASS, 29 checks)
+top         placed     2bc4801      -3.5      -4         2.4        0.0958     not run   0.9%  6,278 um2    2026-12-27-thirteenth-pass (register port mend, RTL 376d442)
+top         routed     2bc4801      -85.6     -1,662     0.1        --         0         1.8%  7,283 um2    2026-12-27-thirteenth-pass
+top         eco        2bc4801      -24.9     -127       6.4        --         0         2.7%  7,348 um2    2026-12-27-thirteenth-pass (1,539 nets changed)
+top         final      2bc4801      4.1       0          6.4        --         0         2.1%  7,349 um2    2026-12-27-thirteenth-pass (21 Vt swaps, 4 drv buffers)
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
 
 Hold figures of placed rows are before the clock tree and before hold repair. Sign-off rows give the

@@ -4,77 +4,71 @@ Greiz-PSE is the slab Poisson solver engine of a molecular-dynamics accelerator.
 long-range potential on a 32 x 32 x 16 charge grid, periodic in x and y and walled in z (cosine or sine
 walls), in eight hardened partitions (`pse_partition`) under one top (`pse`) on ASAP7 at 1.067 GHz
 (0.937 ns). A solve streams in 16,384 charges, runs the x, y and z transforms, multiplies every k-point by
-its Green's factor, transforms back and streams out 16,384 potentials in 35,136 cycles.
+its Green's factor, transforms back and streams out 16,384 potentials, 35,136 cycles from the cycle
+of the first charge beat to that of the last potential beat (SOLVE_CYCLES, which counts both, reads
+35,137).
 
 ![Routed top: eight partitions (violet) in two rows, the spine's logic (blue) and flops (orange)](doc/images/pse_top_routed.png)
 
-The routed top above (729.2 x 373.4 um core) is the twelfth pass's: the flow of commits ff09a7d to
-89c18ff from its floorplan, on the views of the signed-off partition below, drawn by
+The routed top above (729.2 x 373.4 um core) is the twelfth pass's (flow of 89c18ff), drawn by
 `scripts/layout_picture.py` from its final database. The partitions' pins face the spine, which
 holds all of the top's logic.
 
 ![Routed partition: SRAM columns (green), logic (blue) and flops (orange), pins on the north edge](doc/images/pse_partition_routed.png)
 
 The partition above is the eleventh pass's (171.8 x 141.8 um core, built by make with the flow of
-commit 0ce824c; rebuilt by make at 356a0e4 with byte-identical results).
+commit 0ce824c). The thirteenth pass rebuilt it by make at 2bc4801 with the same stage figures and
+sign-off figures.
 
-**Status: the partition is signed off; the top is not; release 1.0 has not been made.**
+**Status: the partition and its kit-update ECO are signed off; the top of the thirteenth pass is
+laid out and its sign-off is not yet made; release 1.0 has not been made.**
 
-The partition, built by `make gds-partition views-partition` with the flow of commit 0ce824c and
-again, unchanged to the byte, at 356a0e4, gives **SIGNOFF PASS** with `signoff run
-signoff/pse_partition.toml --record` at ec02fd2 and again at c8ec8c1 (28 checks, none open): setup
-+1.1 ps at SS, hold +8.8 ps at FF, port-register skew 31.0 ps, clock slew 33.2 ps at TT, IR 0.400%
-and 0.401%, 88.0 mW (runs/2026-12-26-eleventh-pass.rst, runs/2026-12-27-twelfth-pass.rst). Its
-kit-update ECO gives **SIGNOFF PASS** as well (`signoff/pse_partition_eco.toml` at cf54fd8: no
-banned cell, 99.95% of frozen instances unmoved, setup +4.1 ps, hold +14.5 ps).
+The thirteenth pass (runs/2026-12-27-thirteenth-pass.rst) rebuilt every level by make from the
+commits up to 2bc4801, in an empty build folder, one make target at a time:
 
-The top was rebuilt from its floorplan on that partition in the twelfth pass
-(runs/2026-12-27-twelfth-pass.rst). Each south output now has a buffer fenced at the head of its
-channel, the tree's long-leaf split repeats until every leaf is within 60 um, hold into the
-partitions is repaired with 20 ps more margin, the Vt-swap stage swaps back a resize it makes, and
-an electrical-repair stage follows it. Its whole sign-off, `signoff run signoff/pse.toml --record`
-at commit 89c18ff, is **SIGNOFF OPEN** on one item: 28 checks pass, DRC on 563 windows among them
-(setup +5.5 ps at SS, hold +2.7 ps at FF, port skew 27.3 ps, clock slew 37.2 ps, IR 1.45% and
-1.73%, 734.5 mW), and 1 pin is over the slew limit (place19617/Y, 0.334 ns at SS). The
-electrical-repair stage now sizes up such a driver (5843e89); the same top rebuilt from its Vt-swap
-stage with it passes `--only electrical,slack`, but its whole run has not been made. The top's
-kit-update ECO keeps 99.95% of the frozen cells in place with no banned cell, and is open on setup
-(-8.5 ps), 2 slew pins and the gate-level runs from start state seed3 (`signoff/pending`).
+- The partition (`make gds-partition views-partition`, flow unchanged since 0ce824c) gives
+  **SIGNOFF PASS** with `signoff run signoff/pse_partition.toml --record` (28 checks, none open):
+  setup +1.1 ps at SS, hold +8.8 ps at FF, port-register skew 31.0 ps, clock slew 33.2 ps at TT,
+  IR 0.400% and 0.401%, 88.0 mW. Its kit-update ECO (`make kit-eco-partition`) gives **SIGNOFF
+  PASS** with `signoff/pse_partition_eco.toml` (29 checks): no banned cell, 99.95% of frozen
+  instances unmoved, setup +4.1 ps, hold +14.5 ps, IR 0.402%. These timing figures rest on the
+  SRAMs' typical-only view and are estimates (see the targets).
+- The top was laid out again from synthesis with the register port's mend (commit 376d442: a
+  request and its fields are taken only while reg_req is still high at the capture edge), and with
+  setup repair at 43 ps of uncertainty on the registers that the partitions' outputs reach. Its
+  final stage reads setup +4.1 ps at SS and hold +6.4 ps at FF on its own extraction (stage
+  report); its whole sign-off and its kit-update ECO are running, and the figures of the twelfth
+  pass's top below are no longer those of the design.
 
 ## Targets and measured results
 
+Figures marked *estimate* rest on the SRAMs' typical-only view: sign-off derates the macros' delays
+by 10%, but their setup and hold checks stay at the typical library's flat 50 ps at every corner.
+
 | target | limit | measured | status | run, commit |
 |---|---|---|---|---|
-| solve cycles, load to unload | at most 40,000 | 35,136 (CONFLICT_DEPTH 8) | met | testbench `workload`, `signoff --only lock,design,bench,coverage`, 95e0648 |
-| bit-exact potentials against the model | every word | 8 of 8 runs pass | met | `signoff --only lock,design,bench`, 95e0648 |
+| solve cycles, load to unload | at most 40,000 | 35,136 cycles from the cycle of the first charge beat to that of the last potential beat (SOLVE_CYCLES, which counts both, reads 35,137), CONFLICT_DEPTH 8 | met | testbench `workload`; `signoff run signoff/pse.toml --only lock,design,bench,coverage,mutants` at dd1b613 |
+| bit-exact potentials against the model | every word | every bench run passes | met | same run |
 | model against double precision | 0.1% of the largest potential | 0.059% worst of six cases | met | `pytest model/tests`, 9600def |
-| coverage, lines / branches | 90% / 90% | top 96.9% / 91.4%; partition 99.2% / 96.2% (24 never-addressed twiddle points excluded with their reason) | met | `signoff --only coverage`, partition 8d3938e, top bba0f04 (in CI since 8d3938e) |
-| mutants, all / control | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20 (the survivor u_addr_gen.fire, argued equivalent under C-13); partition 26 of 30 and 17 of 20, the survivors argued equivalent under C-23. The bench of 90294df, with its full-rate solve length and the sin_tables case, catches the self_point and Booth digit-7 survivors (C-22) | met | top in the sign-off run at 92e44ba; partition in the sign-off run at 72992e2 |
-| partition cells at first synthesis | about 26,000 | 28,708 at depth 8 with the split read path and the Booth-digit registers (31,422 before them) | nearest depth chosen at 48c43be | `make synth-partition`, 0932124 |
-| top's own cells | about 18,000 | 31,042 with the flow's mapping (buffers, scan and the 512-bit pass-through), 28,700 with buffers and ties aside (sign-off's size check); 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` at 92e44ba (and 18f95ce) |
-| partition utilization at start | 52% | 52.5% of the fixed 171.8 x 141.8 um core (cells and macros after global placement) | met (52 +- 1.5) | `scripts/check_floorplan.py` on the ninth pass's partition (flow of 38aacf5), and in CI on 1e3ae30 |
-| outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,764 um2 | met | `signoff run` die_area_um2 goals, partition at 72992e2, top at 92e44ba |
-| placed setup slack at SS, partition | no worse than -47 ps | +0.8 ps (TNS 0) with the fanout bound | met | `make place-partition`, flow of 38aacf5 |
-| placed setup slack at SS, top | no worse than -47 ps | -0.4 ps (TNS -0.4 ps) on the ninth pass's partition views, with the fanout bound and per-load tie cells | met | `make place-top`, flow of 9e03d09; runs/2026-12-26-ninth-pass.rst |
-| scan chains | 4 per partition, 16 at the top, within 10% | partition 875 each (ninth pass, flow of 38aacf5); top 16 chains of 71 (the reg_clk chain) to 2,627 flops at 18f95ce; at 814f826 the clk chains were 2,370 to 2,614 (9.3% of the longest), each opening with the partition chains that the RTL names | met | `scripts/check_floorplan.py` on the globally placed databases |
-| partition routed, setup / hold | 0 / 0 | +1.1 ps at SS / +8.8 ps at FF, both modes (ninth pass +4.0 / +10.9 ps; eighth pass: -26.1 / -6.3 ps) | met | `signoff run signoff/pse_partition.toml --record` at ec02fd2 on the build of 0ce824c (SIGNOFF PASS); runs/2026-12-26-eleventh-pass.rst |
-| partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | 31.0 ps at SS, 33.2 ps (ninth pass 29.9 ps, 53.9 ps) | met | same run |
+| coverage, lines / branches | 90% / 90% | partition 99.2% / 96.3% (24 never-addressed twiddle points excluded with their reason); top 97.3% / 91.9% | met | partition sign-off run at 2bc4801; top in the `--only` run at dd1b613 |
+| mutants, all / control | 26 of 30, 14 of 20 | partition 86.7% and 85.0% killed, the survivors argued equivalent under C-23; top 100% and 95%, the control survivor u_part6.u_addr_gen.fire argued equivalent under C-13 | met | same runs |
+| partition cells at first synthesis | about 26,000 | 28,698 at depth 8 with the split read path and the Booth-digit registers (31,422 before them) | nearest depth chosen at 48c43be | partition sign-off run at 2bc4801 |
+| top's own cells | about 18,000 | 31,042 with the flow's mapping in the twelfth pass (buffers, scan and the 512-bit pass-through), 28,700 with buffers and ties aside; 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` at 92e44ba (and 18f95ce) |
+| partition utilization at start | 52% | 52.5% of the fixed 171.8 x 141.8 um core | met (52 +- 1.5) | `scripts/check_floorplan.py` on the partition built at 2bc4801 |
+| outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,764 um2 | met | partition sign-off run at 2bc4801; top at 92e44ba |
+| placed setup slack at SS, partition | no worse than -47 ps | +0.8 ps (TNS 0) | met | `make place-partition` at 2bc4801 |
+| placed setup slack at SS, top | no worse than -47 ps | -3.5 ps (TNS -3.8 ps) | met | `make place-top` at 2bc4801 |
+| multiplier's placed setup reserve (plan) | 40 ps | +3.7 ps at SS; no spare cells at either level | not met | placed partition of 2bc4801 |
+| scan chains | 4 per partition, 16 at the top, within 10% | partition 4 chains of 875 flops; top 16 chains (the partitions' chains opening each clk chain), checked on the twelfth pass's top | met | `scripts/check_floorplan.py` on the globally placed databases |
+| partition routed, setup / hold | 0 / 0 | +1.1 ps at SS / +8.8 ps at FF, both modes (*estimate*) | met | `signoff run signoff/pse_partition.toml --record` at 2bc4801 (SIGNOFF PASS) |
+| partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | 31.0 ps at SS, 33.2 ps | met | same run |
 | partition power, IR drop | IR at most 0.6% (the partition's share) | 88.0 mW, 0.400% VDD and 0.401% VSS | met | same run |
-| partition DRC, LVS, routing, RTL check | clean | DRC, LVS, routing (0 router markers), electrical and the RTL check pass | met | same run |
-| partition gate-level runs | every run from every start | both netlists pass every run | met | same run |
-| SLVT share | at most 25% | partition 3.2% (1,115 of 35,038 cells, the build of 0ce824c); top 2.2% (1,078 of 49,609, the twelfth pass's final top) | met | `scripts/slvt_share.py` on the partition of 0ce824c and the top of 89c18ff |
-| scan shift through every chain | every chain | partition 4 of 4 (the build of 0ce824c); top 16 of 16 on the twelfth pass's routed top, the partitions' chains included | met | `scripts/scan_shift_sim.py`; runs/2026-12-27-twelfth-pass.rst |
-| top DRC, LVS, routing, gate-level runs | clean, every run | DRC passes on 563 windows (no marker outside the rules that stock blocks break), LVS, routing (0 router markers) and every gate-level run pass. 1 pin over the slew limit at SS (place19617/Y, 0.334 ns; 3 in the eleventh pass, 64 at 18f95ce); the electrical-repair stage's sizing (5843e89) clears it on the same top rebuilt from its Vt-swap stage (`--only electrical,slack`), whose whole run has not been made | open (slew, 1 pin in the whole run) | `signoff run signoff/pse.toml --record` at 89c18ff (SIGNOFF OPEN, 28 passed); runs/2026-12-27-twelfth-pass.rst |
-| four-state outputs after reset | no unknown control output | all known in 441 cycles | met | `scripts/four_state_sim.sh`, 5404eec (RTL of ea95281) |
-| top routed, setup / hold | 0 / 0 | +5.5 ps at SS / +2.7 ps at FF, both modes (eleventh pass +5.0 / +4.1 ps; fourth pass: -191.6 ps) | met | `signoff run signoff/pse.toml --record` at 89c18ff |
-| top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 27.3 ps at SS, 37.2 ps (44.7 and 59.2 ps in the eleventh pass); registers 181.0 to 515.4 ps, the partitions' clock pins 181.0 to 291.4 ps at SS (own report) | met | same run; `scripts/clock_report.py` on the same top |
-| top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 1.45% VDD, 1.726% VSS; 2.127% added with the partition's 0.401%; 734.5 mW | met | same run; `scripts/ir_flat_sum.py` on that run's and the partition's (ec02fd2) report.json |
-| flat timing, all eight partitions | 0 | func setup -2.1 ps at SS on one path out of u_part4 into the crossbar, which the top reads met through the partition's view (-60.3 ps in the eleventh pass, when port budgets counted from the flat netlist's mean clock arrival); hold +2.7 ps at FF in both modes (-3.6 ps before the top's hold margin into the partitions); both scan_in cuts' proofs hold | open | `scripts/flat_timing.sh` on the sign-off runs of 89c18ff (top) and ec02fd2 (partition), at 5843e89 |
-| kit-update ECO: banned cells | none in any netlist | 0 in the ECO of the partition built at 0ce824c (36 INVx1 SLVT swapped) and in the ECO of the twelfth pass's top (53 swapped) with that partition ECO inside, the partitions counted inside the top | met | `scripts/banned_cells.py` on both ECO netlists at 5843e89; the ECO stages' own counts |
-| kit-update ECO: frozen instances unmoved | at least 90% | partition 99.95% by sign-off's goal on the build of 0ce824c (16 moved, 98 fill cells removed); top 99.95% of cells, fill aside (26 moved), and sign-off's frozen check passes | met | `signoff run signoff/pse_partition_eco.toml --record` at cf54fd8 (SIGNOFF PASS); `signoff run signoff/pse_eco.toml --only` at 89c18ff |
-| kit-update ECO: partition setup / hold | 0 / 0 | +4.1 ps at SS (-10.7 ps before the ECO's repair) / +14.5 ps at FF. The butterfly multiplier keeps +4.4 ps before repair and +9.5 ps after it (ECO stage, on its own parasitics) | met | same run; the ECO stage's report |
-| kit-update ECO: partition IR, clocks | IR at most 0.6%; port skew 46.9 ps, clock slew 60 ps | IR 0.400% VDD, 0.402% VSS; port skew 31.5 ps, clock slew 34.3 ps | met | same run |
-| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | on the ECO of the twelfth pass's top: setup -8.5 ps at SS (9 endpoints) and -7.7 ps into pass_out[4]; 2 pins over the slew limit (0.343 ns); every gate-level run from start state seed3 stops on the exchange port's assertion in u_part3; frozen, equivalence, RTL, LVS, routing, IR, clocks and the level check pass; DRC, bench, coverage and mutants not run | open | `signoff run signoff/pse_eco.toml --only` at 89c18ff; runs/2026-12-27-twelfth-pass.rst |
+| partition DRC, LVS, routing, gate-level runs | clean, every run | DRC on 54 windows, LVS, routing (0 router markers), electrical and 16 of 16 gate-level runs pass | met | same run |
+| SLVT share | at most 25% | partition 3.2% (1,115 of 35,038 cells); its ECO 3.6% (1,275 of 35,061) | met | `scripts/slvt_share.py` at 2bc4801 |
+| scan shift through every chain | every chain | partition 4 of 4, its ECO 4 of 4 | met | `scripts/scan_shift_sim.py` at 2bc4801 |
+| four-state outputs after reset | no unknown control output | all known in 446 cycles | met | `scripts/four_state_sim.sh` at 2bc4801 (RTL of 376d442) |
+| kit-update ECO: partition | SIGNOFF PASS of signoff/pse_partition_eco.toml | PASS: no banned cell (36 INVx1 SLVT swapped), 99.95% of frozen instances unmoved, setup +4.1 ps at SS (-10.7 ps before the ECO's repair) / hold +14.5 ps at FF (*estimate*), IR 0.402%, port skew 31.5 ps, clock slew 34.3 ps. The butterfly multiplier keeps +4.4 ps before repair and +9.5 ps after it (ECO stage, on its own parasitics) | met | `signoff run signoff/pse_partition_eco.toml --record` at 2bc4801 |
+| top: whole sign-off, flat timing, IR added, clocks, kit-update ECO | SIGNOFF PASS at both levels, frozen and ECO, and every project check | the thirteenth pass's top is laid out (final stage +4.1 / +6.4 ps); its sign-off, its ECO and their project checks are running | open | runs/2026-12-27-thirteenth-pass.rst |
 
 ## Layout of the repository
 
@@ -127,7 +121,16 @@ follows (`make vt-top`, `flow/vt_eco.tcl`): setup repair by Vt swaps alone on th
 own extraction, which routes only the swapped cells' nets again. Then an electrical-repair stage
 (`make drv-top`, `flow/drv_eco.tcl`) repairs the slew and capacitance that the post-route repair's
 second routing left, on the same kind of extraction, with every other cell locked, and routes only
-the changed nets again.
+the changed nets again. Setup repair at the top puts 43 ps of setup uncertainty (the SDC's 28 plus
+15) on the clock pins of the registers that the partitions' outputs reach, and hold repair 28 ps of
+hold uncertainty on the partitions' clock pins, since flat timing reads such paths worse than the
+top does through the partition's view.
+
+The kit-update ECO of the partition is one stage (`flow/kit_eco.tcl`): banned cells swapped for
+their LVT twins, repair on the updated kit's extraction with the frozen cells locked, and routing.
+The top's ECO routes every net again, so the frozen flow's Vt-swap and electrical-repair stages
+follow it on the updated kit (`FLOW_KIT`), and a final stage fills it (`build/pse_eco`: 6_1_kit,
+6_2_vt, 6_3_drv, 6_final).
 
 Each stage repeats only when the content of its inputs changed. The thread counts are pinned per
 level and stage in the Makefile (`PARTITION_THREADS` 4 up to routing and `PARTITION_LATE_THREADS`
@@ -152,3 +155,7 @@ The project's own checks, run by `make signoff` (targets in `mk/signoff.mk`):
 | `scripts/banned_cells.py` | no banned cell of the kit update in any netlist of either level, the partitions inside the top included |
 | `scripts/pass_pin_order.py` | writes `doc/pass_through_pins.csv` from the routed top; `check_floorplan.py` holds the layout to it |
 | `scripts/ir_flat_sum.py` | the two levels' IR drops added, at most 2.5% |
+
+`make own-checks-eco` runs `flat_timing.sh` (with the updated kit's Liberty, `FLAT_KIT`) on the two
+ECO sign-off runs, `ir_flat_sum.py --eco` on their reports, and `slvt_share.py` and
+`scan_shift_sim.py` on the two ECO databases; `make signoff` runs it after the ECO's sign-off.
