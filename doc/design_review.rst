@@ -141,7 +141,9 @@ Testbench runs are named by the ``+test=`` argument of the top-level testbench. 
        the state, and the captured address and data are held.
      - Run ``crossing``, with reg_rst_n alone, and with rst_n, in each reg_clk cycle of a write
        crossing, at the falling edge and just before the rising edge. The entry must read old or new, and its
-       neighbour must not change.
+       neighbour must not change. Since commit 3b99d77 the same run also lowers reg_req in the reg_clk
+       cycle after reg_rst_n falls and drives a WALL write with reg_req low, which must not be made
+       (C-36).
    * - R2-3
      - rst_n alone clears the clk side's acknowledge of an access the reg side has already seen. The
        request is still high on the clk side after the reset, so the access is replayed, and its late
@@ -649,8 +651,11 @@ Further findings came from the sixth pass.
        pin's uncertainty replaces the clock's: 20 ps on the pin took that path from +12.5 to
        +0.5 ps.
      - In the twelfth pass's top, flat hold reads +2.7 ps at FF in both modes and the top's own
-       sign-off +2.7 ps (2026-12-27-twelfth-pass). Closed for hold. Flat setup reads -2.1 ps on one
-       path out of u_part4 into the crossbar, the same effect on the launch clock; open.
+       sign-off +2.7 ps (2026-12-27-twelfth-pass). Closed for hold. Flat setup read -2.1 ps on one
+       path out of u_part4 into the crossbar, the same effect on the launch clock. The top's setup
+       repair now puts 43 ps of setup uncertainty on the clock pins of the registers that the
+       partitions' outputs reach (commit 5482093); its flat result is in
+       2026-12-27-thirteenth-pass.
    * - C-34
      - The post-route repair judges slew on the routed wires and then routes every net again along
        its guides, and some long nets come out over the limit. The twelfth pass's final top read 7
@@ -673,3 +678,22 @@ Further findings came from the sixth pass.
        at most; the guard still stops on anything left (commit c839ad5).
      - The second round reached the same +5.6 ps by Vt swaps alone (2026-12-27-twelfth-pass).
        Closed.
+   * - C-36
+     - reg_rst_n falls in the reg_clk cycle before a table write's reg_req is registered, and the
+       host lowers reg_req as the interface asks and drives a WALL write with reg_req low. The reset
+       is still in its synchronizer at the next edge, where IDLE acted on the request registered
+       one edge earlier and captured the fields then on the pins. WALL read 1 and the table write
+       was lost.
+     - The reg_clk side takes a request and its fields only while reg_req is still high at the
+       capture edge (commit 376d442).
+     - Run ``crossing`` (commit 3b99d77): six trials with reg_rst_n at three points of that cycle.
+       The port before the mend fails all six, and the mended port passes seeds 8, 9, 21 and 1234
+       (2026-12-27-thirteenth-pass).
+   * - C-37
+     - The top's kit-update ECO repaired to +30 ps on its estimates, routed every net again and read
+       -8.5 ps at sign-off with 2 pins over the slew limit (twelfth pass), the effect that the
+       frozen flow meets with its Vt-swap and electrical stages after routing.
+     - The top's ECO runs the frozen flow's Vt-swap and electrical-repair stages on the updated kit
+       after its kit stage, and a final stage that fills it (commit 5482093).
+     - In kit mode on the partition's ECO database the Vt-swap stage went from +4.1 to +5.3 ps with
+       2 swaps. The top's ECO result is in 2026-12-27-thirteenth-pass.
