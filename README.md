@@ -10,8 +10,8 @@ of the first charge beat to that of the last potential beat (SOLVE_CYCLES, which
 
 ![Routed top: eight partitions (violet) in two rows, the spine's logic (blue) and flops (orange)](doc/images/pse_top_routed.png)
 
-The routed top above (729.2 x 373.4 um core) is the twelfth pass's (flow of 89c18ff), drawn by
-`scripts/layout_picture.py` from its final database. The partitions' pins face the spine, which
+The routed top above (729.2 x 373.4 um core) is the thirteenth pass's (built by make at 2bc4801),
+drawn by `scripts/layout_picture.py` from its final database. The partitions' pins face the spine, which
 holds all of the top's logic.
 
 ![Routed partition: SRAM columns (green), logic (blue) and flops (orange), pins on the north edge](doc/images/pse_partition_routed.png)
