@@ -82,3 +82,51 @@ At the routed stage the worst path was u_crossbar.source_word[216] into dest_dat
 through an AND4x1 SLVT driving a 16 fF wire at 177 ps of slew, which the post-route repair sized.
 The top's floorplan check passes (16 chains of 71 to 2,627 flops, the 512 pass-through bits in
 the order of doc/pass_through_pins.csv).
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/pse.toml --record`` at 2bc4801 (-j 6, 77 minutes beside the top's ECO) gives
+**SIGNOFF PASS**, 29 checks::
+
+    PASS  slack        30 of 30 items passed
+    PASS  electrical   13 of 13 items passed      slew/func/SS: 0 pins over; worst _35009_/B 0.3099 ns
+    PASS  clocks       16 of 16 items passed      port_skew/func/SS/clk 0.043005 ns (at most 0.04685)
+                                                  slew/func/TT 56.446 ps (at most 60)
+    PASS  ir           2 of 2 items passed        drop/VDD 1.4527 %, drop/VSS 1.7261 % (at most 1.9)
+    PASS  drc          3 of 3 items passed        the deck ran on 563 of the die's 2812 windows
+    PASS  gatesim      16 of 16 items passed
+    SIGNOFF PASS pse: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +5.2 ps at SS and hold +6.4 ps at FF, 733.6 mW. The port skew (43.0 ps) and the clock slew
+(56.4 ps) are met with less room than in the twelfth pass (27.3 and 37.2 ps).
+
+The project's own checks on the frozen design all pass: the floorplan checks of both levels, scan
+shift through the partition's 4 chains and the top's 16, the four-state run (every control output
+known 446 cycles after reset), the clock reports (the top's clk registers at 175.1 to 537.8 ps, mean
+488.6 ps, at SS), the SLVT shares (partition 3.2%, top 2.8%), the IR sum (0.401% + 1.726% = 2.128%)
+and flat timing::
+
+    PASS  flat_timing/func/slow: setup 1.1 ps, hold 22.3 ps
+    PASS  flat_timing/func/fast: setup 202.9 ps, hold 6.4 ps
+    PASS  flat_timing/shift/slow: setup 5411.6 ps, hold 29.8 ps
+    PASS  flat_timing/shift/fast: setup 5518.4 ps, hold 6.4 ps
+
+The setup margin on the partitions' outputs took the flat miss out of u_part4 from -2.1 to +1.1 ps
+(the flat worst path).
+
+The top's kit-update ECO
+------------------------
+
+The kit stage (6_1_kit, 48 minutes) swapped 90 INVx1 SLVT cells for their LVT twins and read
+-30.1 ps at SS before its repair and -23.5 ps after it, routed, on its own extraction (99.94% of
+the frozen cells unmoved, 919 nets changed, 0 router markers). The Vt-swap stage then reached
++5.1 ps with 50 swaps (one resize swapped back) and stopped in detailed routing of the swapped
+cells' nets::
+
+    [ERROR DRT-1231] Pin u_eigen_tables.g_y\[13\].entry\[3\]$_DFF_P_/D does not have access point
+
+The kit stage itself met this error when it kept the untouched nets' wires, and routes every net
+again for that reason. The frozen top's Vt-swap stage, which also keeps them, routed. The likely
+fix is to route every net again in the ECO's Vt-swap and electrical stages as well, at about 45
+minutes a stage at 8 threads; that has not been run.

@@ -1,18 +1,18 @@
 name,figure,value
 pse,bench_solve_cycles,35136
-pse,cell_area_um2,7434.28
+pse,cell_area_um2,7348.74
 pse,core_area_um2,272297
 pse,die_area_um2,274764
 pse,excepted_endpoints,340
 pse,exceptions,20
-pse,hold_slack_ns,0.002731
+pse,hold_slack_ns,0.006405
 pse,max_delays_ns,14.937
 pse,period_ns,0.937
-pse,power_mw,734.459
-pse,setup_slack_ns,0.005506
-pse,synth_cells,31042
+pse,power_mw,733.619
+pse,setup_slack_ns,0.005244
+pse,synth_cells,30754
 pse,timed_endpoints,36659
-pse,wire_length_um,1.42786e+06
+pse,wire_length_um,1.39681e+06
 pse_eco,bench_solve_cycles,35136
 pse_eco,cell_area_um2,7739.38
 pse_eco,core_area_um2,272297

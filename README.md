@@ -20,11 +20,13 @@ The partition above is the eleventh pass's (171.8 x 141.8 um core, built by make
 commit 0ce824c). The thirteenth pass rebuilt it by make at 2bc4801 with the same stage figures and
 sign-off figures.
 
-**Status: the partition and its kit-update ECO are signed off; the top of the thirteenth pass is
-laid out and its sign-off is not yet made; release 1.0 has not been made.**
+**Status: the partition, its kit-update ECO and the top are signed off (SIGNOFF PASS), and every
+project check of the frozen design passes; the top's kit-update ECO is open; release 1.0 has not
+been made.**
 
 The thirteenth pass (runs/2026-12-27-thirteenth-pass.rst) rebuilt every level by make from the
-commits up to 2bc4801, in an empty build folder, one make target at a time:
+commits up to 2bc4801, in an empty build folder. The steps of `make signoff` were run one target at
+a time from one checkout of that commit, not as one `make signoff`:
 
 - The partition (`make gds-partition views-partition`, flow unchanged since 0ce824c) gives
   **SIGNOFF PASS** with `signoff run signoff/pse_partition.toml --record` (28 checks, none open):
@@ -35,10 +37,16 @@ commits up to 2bc4801, in an empty build folder, one make target at a time:
   SRAMs' typical-only view and are estimates (see the targets).
 - The top was laid out again from synthesis with the register port's mend (commit 376d442: a
   request and its fields are taken only while reg_req is still high at the capture edge), and with
-  setup repair at 43 ps of uncertainty on the registers that the partitions' outputs reach. Its
-  final stage reads setup +4.1 ps at SS and hold +6.4 ps at FF on its own extraction (stage
-  report); its whole sign-off and its kit-update ECO are running, and the figures of the twelfth
-  pass's top below are no longer those of the design.
+  setup repair at 43 ps of uncertainty on the registers that the partitions' outputs reach. `signoff
+  run signoff/pse.toml --record` gives **SIGNOFF PASS** (29 checks, DRC on 563 windows among them):
+  setup +5.2 ps at SS, hold +6.4 ps at FF, port skew 43.0 ps, clock slew 56.4 ps at TT, IR 1.453%
+  and 1.726%, 733.6 mW, 0 pins over the slew limit. Flat timing of all eight partitions passes
+  (func setup +1.1 ps at SS, hold +6.4 ps at FF), and the two levels' IR drops add to 2.128%.
+- The top's kit-update ECO (`make kit-eco-top`) swapped 90 INVx1 SLVT cells and repaired to
+  -23.5 ps on its extraction. Its Vt-swap stage reached +5.1 ps by 50 swaps and then stopped in
+  detailed routing (`[ERROR DRT-1231] Pin u_eigen_tables.g_y\[13\].entry\[3\]$_DFF_P_/D does not
+  have access point`), so make did not finish it. Its final stage was run by hand on the kit
+  stage's database to sign that database off; that run is described in the targets below.
 
 ## Targets and measured results
 
@@ -53,22 +61,28 @@ by 10%, but their setup and hold checks stay at the typical library's flat 50 ps
 | coverage, lines / branches | 90% / 90% | partition 99.2% / 96.3% (24 never-addressed twiddle points excluded with their reason); top 97.3% / 91.9% | met | partition sign-off run at 2bc4801; top in the `--only` run at dd1b613 |
 | mutants, all / control | 26 of 30, 14 of 20 | partition 86.7% and 85.0% killed, the survivors argued equivalent under C-23; top 100% and 95%, the control survivor u_part6.u_addr_gen.fire argued equivalent under C-13 | met | same runs |
 | partition cells at first synthesis | about 26,000 | 28,698 at depth 8 with the split read path and the Booth-digit registers (31,422 before them) | nearest depth chosen at 48c43be | partition sign-off run at 2bc4801 |
-| top's own cells | about 18,000 | 31,042 with the flow's mapping in the twelfth pass (buffers, scan and the 512-bit pass-through), 28,700 with buffers and ties aside; 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml` at 92e44ba (and 18f95ce) |
+| top's own cells | about 18,000 | 30,754 with the flow's mapping (buffers, scan and the 512-bit pass-through), 28,439 with buffers and ties aside (sign-off's size check); 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml --record` at 2bc4801 |
 | partition utilization at start | 52% | 52.5% of the fixed 171.8 x 141.8 um core | met (52 +- 1.5) | `scripts/check_floorplan.py` on the partition built at 2bc4801 |
-| outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,764 um2 | met | partition sign-off run at 2bc4801; top at 92e44ba |
+| outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,764 um2 | met | both sign-off runs at 2bc4801 |
 | placed setup slack at SS, partition | no worse than -47 ps | +0.8 ps (TNS 0) | met | `make place-partition` at 2bc4801 |
 | placed setup slack at SS, top | no worse than -47 ps | -3.5 ps (TNS -3.8 ps) | met | `make place-top` at 2bc4801 |
 | multiplier's placed setup reserve (plan) | 40 ps | +3.7 ps at SS; no spare cells at either level | not met | placed partition of 2bc4801 |
-| scan chains | 4 per partition, 16 at the top, within 10% | partition 4 chains of 875 flops; top 16 chains (the partitions' chains opening each clk chain), checked on the twelfth pass's top | met | `scripts/check_floorplan.py` on the globally placed databases |
+| scan chains | 4 per partition, 16 at the top, within 10% | partition 4 chains of 875 flops; top 16 chains of 71 (the reg_clk chain) to 2,627 flops, each clk chain opening with the partition chains that the RTL names | met | `scripts/check_floorplan.py` on the globally placed databases of 2bc4801 |
 | partition routed, setup / hold | 0 / 0 | +1.1 ps at SS / +8.8 ps at FF, both modes (*estimate*) | met | `signoff run signoff/pse_partition.toml --record` at 2bc4801 (SIGNOFF PASS) |
 | partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | 31.0 ps at SS, 33.2 ps | met | same run |
 | partition power, IR drop | IR at most 0.6% (the partition's share) | 88.0 mW, 0.400% VDD and 0.401% VSS | met | same run |
 | partition DRC, LVS, routing, gate-level runs | clean, every run | DRC on 54 windows, LVS, routing (0 router markers), electrical and 16 of 16 gate-level runs pass | met | same run |
-| SLVT share | at most 25% | partition 3.2% (1,115 of 35,038 cells); its ECO 3.6% (1,275 of 35,061) | met | `scripts/slvt_share.py` at 2bc4801 |
-| scan shift through every chain | every chain | partition 4 of 4, its ECO 4 of 4 | met | `scripts/scan_shift_sim.py` at 2bc4801 |
+| SLVT share | at most 25% | partition 3.2% (1,115 of 35,038 cells), its ECO 3.6% (1,275 of 35,061); top 2.8% (1,375 of 49,348) | met | `scripts/slvt_share.py` on the final databases of 2bc4801 |
+| scan shift through every chain | every chain | partition 4 of 4, its ECO 4 of 4; top 16 of 16, the partitions' chains included | met | `scripts/scan_shift_sim.py` on the routed netlists of 2bc4801 |
 | four-state outputs after reset | no unknown control output | all known in 446 cycles | met | `scripts/four_state_sim.sh` at 2bc4801 (RTL of 376d442) |
 | kit-update ECO: partition | SIGNOFF PASS of signoff/pse_partition_eco.toml | PASS: no banned cell (36 INVx1 SLVT swapped), 99.95% of frozen instances unmoved, setup +4.1 ps at SS (-10.7 ps before the ECO's repair) / hold +14.5 ps at FF (*estimate*), IR 0.402%, port skew 31.5 ps, clock slew 34.3 ps. The butterfly multiplier keeps +4.4 ps before repair and +9.5 ps after it (ECO stage, on its own parasitics) | met | `signoff run signoff/pse_partition_eco.toml --record` at 2bc4801 |
-| top: whole sign-off, flat timing, IR added, clocks, kit-update ECO | SIGNOFF PASS at both levels, frozen and ECO, and every project check | the thirteenth pass's top is laid out (final stage +4.1 / +6.4 ps); its sign-off, its ECO and their project checks are running | open | runs/2026-12-27-thirteenth-pass.rst |
+| top routed, setup / hold | 0 / 0 | +5.2 ps at SS / +6.4 ps at FF, both modes (*estimate*) | met | `signoff run signoff/pse.toml --record` at 2bc4801 (SIGNOFF PASS, 29 checks) |
+| top DRC, LVS, routing, electrical, gate-level runs | clean, every run | DRC on 563 of 2,812 windows (no marker outside the 18 rules that stock blocks break), LVS, routing (0 router markers), 0 pins over the slew limit (worst 0.310 ns at SS) and 16 of 16 gate-level runs pass | met | same run |
+| top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 43.0 ps at SS, 56.4 ps; registers 175.1 to 537.8 ps, the partitions' clock pins 175.1 to 283.1 ps at SS (own report) | met | same run; `scripts/clock_report.py` on the final top |
+| top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 1.453% VDD, 1.726% VSS; 2.128% added with the partition's 0.401%; 733.6 mW | met | same run; `scripts/ir_flat_sum.py` on the two sign-off runs |
+| flat timing, all eight partitions | 0 | func setup +1.1 ps at SS, hold +6.4 ps at FF (both modes); both scan_in cuts' proofs hold (0 misses in func) | met | `scripts/flat_timing.sh` on the two sign-off runs of 2bc4801 |
+| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | `make kit-eco-top` stopped in its Vt-swap stage (DRT-1231 in detailed routing, after the swaps had reached +5.1 ps); the kit stage's database reads -23.5 ps at SS on its own extraction (90 INVx1 SLVT swapped, 99.94% of frozen cells unmoved) | open | runs/2026-12-27-thirteenth-pass.rst |
+| kit-update ECO: flat timing, IR added, SLVT share, scan shift (both levels) | as for the frozen design | to be run on the top ECO's sign-off (`make own-checks-eco`); the partition ECO's SLVT share and scan shift pass (above) | open | |
 
 ## Layout of the repository
 
