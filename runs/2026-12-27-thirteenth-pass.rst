@@ -130,3 +130,56 @@ The kit stage itself met this error when it kept the untouched nets' wires, and 
 again for that reason. The frozen top's Vt-swap stage, which also keeps them, routed. The likely
 fix is to route every net again in the ECO's Vt-swap and electrical stages as well, at about 45
 minutes a stage at 8 threads; that has not been run.
+
+To sign the kit stage's database off all the same, the ECO's final stage was run by hand on it
+(``FLOW_FROM=6_1_kit openroad -no_init -exit flow/final.tcl`` with the kit-eco-top stages'
+environment, then ``flow/stream_gds.sh``), outside make. ``signoff run signoff/pse_eco.toml
+--record`` at 2bc4801 on it (-j 12)::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 15 pins over; worst _37037_/A2 0.3702 ns (at most 0.32)
+    FAIL  slack        28 of 30 items passed
+            fail setup/func/SS: -0.023505 ns (at least 0), u_crossbar.source_word[222]$_DFF_P_/QN to
+                 u_crossbar.dest_data[30]$_DFF_P_/D; 27 of 17502 endpoints miss, by 0.2171 ns in all
+            fail output_setup/func/SS: -0.006007 ns (at least 0), u_pass_through.east_stage[18]$_DFF_P_/QN to pass_out[18]
+    FAIL  clocks       13 of 16 items passed
+            fail port_skew/func/SS/clk: 0.047006 ns (at most 0.04685), u_pass_through.east_stage[40]$_DFF_P_/CLK
+            fail slew/func/TT: 60.555 ps (at most 60), u_crossbar.source_slot[59]$_DFF_P_/CLK
+    PASS  frozen, gatesim (16 of 16), equiv, lvs, routing, ir, levels, bench, coverage, mutants
+
+The setup and slew misses are those that the Vt-swap and electrical stages are there to take. The
+clock misses are new: the frozen top leaves 43.0 ps of port skew and 56.4 ps of clock slew against
+46.85 and 60, and the kit's 8% more capacitance on M2 to M5 takes both over, while no ECO stage
+repairs the clock tree. The gate-level runs from start state seed3, which stopped on the exchange
+port's assertion in the twelfth pass's ECO, pass on this netlist. That assertion starts after the
+first low rst_n at the partition's pin, which a netlist's random start can give before the real
+reset, while the crossbar's and the potential port's assertions wait for 8 low cycles in a row; the
+partition's RTL is left as it is here.
+
+The project's own checks on the ECO (``make own-checks-eco``'s targets, one at a time)::
+
+    FAIL  flat_timing/func/slow: setup slack -23.5 ps, TNS -223.1 ps
+    PASS  flat_timing/func/fast: setup 197.3 ps, hold 6.7 ps
+    PASS  flat_timing/shift/slow: setup 5319.6 ps, hold 30.3 ps
+    PASS  flat_timing/shift/fast: setup 5589.4 ps, hold 9.3 ps
+    PASS  slvt_share: 1275 of 35061 standard cells are SLVT, 3.6% (partition ECO)
+    PASS  slvt_share: 1575 of 49496 standard cells are SLVT, 3.2% (top ECO)
+    SCAN SHIFT PASS: 4 of 4 chains shift (partition ECO), 16 of 16 chains shift (top ECO)
+
+Both changed scripts were seen to fail on a bad input: ``flat_timing.sh`` with FLAT_KIT naming a
+missing file (``FAIL  flat_timing: cannot run: the kit ... is missing``), and ``ir_flat_sum.py
+--eco`` on the frozen reports (``FAIL  ir_flat_sum: cannot run: ... is a report of
+'pse_partition', not of pse_partition_eco``).
+
+What is open and what was not run
+---------------------------------
+
+* The top's kit-update ECO: its Vt-swap stage's DRT-1231, then its electrical stage, and the clock
+  tree's port skew and slew under the kit. None of these has been run again.
+* ``make signoff`` was not run as one command. Its steps ran one target at a time from one checkout,
+  with the ECO's final stage by hand as above, so release 1.0 has not been made.
+* The plan's 40 ps placed reserve on the butterfly multiplier is not met (+3.7 ps at SS), and no
+  level carries spare cells.
+* The pot_valid bubble figure of the interface (only in the 16 cycles after pot_ready was low) was
+  taken from the observed unloads; a probe of the stalls, workload, swap and refill runs saw no
+  bubble with pot_ready high at all, and the credit loop's exact bound was not derived.

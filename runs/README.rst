@@ -162,6 +162,7 @@ top         eco        2bc4801      -24.9     -127       6.4        --         0
 top         final      2bc4801      4.1       0          6.4        --         0         2.1%  7,349 um2    2026-12-27-thirteenth-pass (21 Vt swaps, 4 drv buffers)
 top         sign-off   2bc4801      5.2       0          6.4        --         0         2.8%  7,349 um2    2026-12-27-thirteenth-pass (SIGNOFF PASS, 29 checks, DRC on 563 windows)
 top         kit ECO    2bc4801      -23.5     -222       8.6        --         0         --    --           2026-12-27-thirteenth-pass (kit stage; 90 swapped; the Vt-swap stage then stopped on DRT-1231)
+top         ECO s-off  2bc4801      -23.5     -217       6.4        --         0         3.2%  --           2026-12-27-thirteenth-pass (kit stage filled by hand; FAIL: slack, electrical, clocks)
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
 
 Hold figures of placed rows are before the clock tree and before hold repair. Sign-off rows give the

@@ -45,8 +45,11 @@ a time from one checkout of that commit, not as one `make signoff`:
 - The top's kit-update ECO (`make kit-eco-top`) swapped 90 INVx1 SLVT cells and repaired to
   -23.5 ps on its extraction. Its Vt-swap stage reached +5.1 ps by 50 swaps and then stopped in
   detailed routing (`[ERROR DRT-1231] Pin u_eigen_tables.g_y\[13\].entry\[3\]$_DFF_P_/D does not
-  have access point`), so make did not finish it. Its final stage was run by hand on the kit
-  stage's database to sign that database off; that run is described in the targets below.
+  have access point`), so make did not finish it. The kit stage's database, filled by the ECO's
+  final stage run by hand, gives SIGNOFF FAIL on setup (-23.5 ps), slew (15 pins) and the clock
+  tree's port skew (47.0 ps) and slew (60.6 ps), which the kit's added capacitance takes over their
+  limits; every other check that has finished passes, the gate-level runs included, and its DRC
+  has not finished at this commit (`signoff/pending`).
 
 ## Targets and measured results
 
@@ -81,8 +84,11 @@ by 10%, but their setup and hold checks stay at the typical library's flat 50 ps
 | top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 43.0 ps at SS, 56.4 ps; registers 175.1 to 537.8 ps, the partitions' clock pins 175.1 to 283.1 ps at SS (own report) | met | same run; `scripts/clock_report.py` on the final top |
 | top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 1.453% VDD, 1.726% VSS; 2.128% added with the partition's 0.401%; 733.6 mW | met | same run; `scripts/ir_flat_sum.py` on the two sign-off runs |
 | flat timing, all eight partitions | 0 | func setup +1.1 ps at SS, hold +6.4 ps at FF (both modes); both scan_in cuts' proofs hold (0 misses in func) | met | `scripts/flat_timing.sh` on the two sign-off runs of 2bc4801 |
-| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | `make kit-eco-top` stopped in its Vt-swap stage (DRT-1231 in detailed routing, after the swaps had reached +5.1 ps); the kit stage's database reads -23.5 ps at SS on its own extraction (90 INVx1 SLVT swapped, 99.94% of frozen cells unmoved) | open | runs/2026-12-27-thirteenth-pass.rst |
-| kit-update ECO: flat timing, IR added, SLVT share, scan shift (both levels) | as for the frozen design | to be run on the top ECO's sign-off (`make own-checks-eco`); the partition ECO's SLVT share and scan shift pass (above) | open | |
+| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | `make kit-eco-top` stopped in its Vt-swap stage (DRT-1231 in detailed routing, after the swaps had reached +5.1 ps). The kit stage's database, filled by the final stage run by hand, gives SIGNOFF FAIL on three checks: setup -23.5 ps at SS (27 endpoints) and -6.0 ps into pass_out[18]; 15 pins over the slew limit (0.370 ns); port skew 47.0 ps and clock slew 60.6 ps. Banned cells 0 (90 INVx1 SLVT swapped), frozen cells 99.94% unmoved, gate-level runs 16 of 16 (seed3 included), equivalence, LVS, routing and IR pass; DRC not finished at this commit | open | `signoff run signoff/pse_eco.toml --record` at 2bc4801; runs/2026-12-27-thirteenth-pass.rst |
+| kit-update ECO: flat timing | 0 | func setup -23.5 ps at SS, the top's own worst path; hold +6.7 ps at FF, shift passes, both scan_in cuts' proofs hold | open | `make flat-timing-eco` (`scripts/flat_timing.sh` with the updated kit) on the two ECO sign-off runs of 2bc4801 |
+| kit-update ECO: IR drops added | 2.5% | not yet run: it reads the top ECO run's report, written when its DRC has finished | open | `make ir-sum-eco` |
+| kit-update ECO: SLVT share | at most 25% | partition ECO 3.6% (1,275 of 35,061); top ECO 3.2% (1,575 of 49,496) | met | `make slvt-partition-eco slvt-top-eco` at 2bc4801 |
+| kit-update ECO: scan shift | every chain | partition ECO 4 of 4; top ECO 16 of 16, the partition ECO's chains included | met | `make scan-shift-partition-eco scan-shift-top-eco` at 2bc4801 |
 
 ## Layout of the repository
 
