@@ -145,7 +145,9 @@ environment, then ``flow/stream_gds.sh``), outside make. ``signoff run signoff/p
     FAIL  clocks       13 of 16 items passed
             fail port_skew/func/SS/clk: 0.047006 ns (at most 0.04685), u_pass_through.east_stage[40]$_DFF_P_/CLK
             fail slew/func/TT: 60.555 ps (at most 60), u_crossbar.source_slot[59]$_DFF_P_/CLK
+    PASS  drc          3 of 3 items passed        the deck ran on 563 of the die's 2812 windows
     PASS  frozen, gatesim (16 of 16), equiv, lvs, routing, ir, levels, bench, coverage, mutants
+    SIGNOFF FAIL pse_eco (not signed off): 27 passed; failed: slack, clocks, electrical
 
 The setup and slew misses are those that the Vt-swap and electrical stages are there to take. The
 clock misses are new: the frozen top leaves 43.0 ps of port skew and 56.4 ps of clock slew against
@@ -165,6 +167,7 @@ The project's own checks on the ECO (``make own-checks-eco``'s targets, one at a
     PASS  slvt_share: 1275 of 35061 standard cells are SLVT, 3.6% (partition ECO)
     PASS  slvt_share: 1575 of 49496 standard cells are SLVT, 3.2% (top ECO)
     SCAN SHIFT PASS: 4 of 4 chains shift (partition ECO), 16 of 16 chains shift (top ECO)
+    PASS  ir_flat_sum: 0.402% + 1.730% = 2.131% of the supply (at most 2.5%)
 
 Both changed scripts were seen to fail on a bad input: ``flat_timing.sh`` with FLAT_KIT naming a
 missing file (``FAIL  flat_timing: cannot run: the kit ... is missing``), and ``ir_flat_sum.py

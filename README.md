@@ -48,8 +48,8 @@ a time from one checkout of that commit, not as one `make signoff`:
   have access point`), so make did not finish it. The kit stage's database, filled by the ECO's
   final stage run by hand, gives SIGNOFF FAIL on setup (-23.5 ps), slew (15 pins) and the clock
   tree's port skew (47.0 ps) and slew (60.6 ps), which the kit's added capacitance takes over their
-  limits; every other check that has finished passes, the gate-level runs included, and its DRC
-  has not finished at this commit (`signoff/pending`).
+  limits; the other 27 checks pass, DRC on 563 windows and the gate-level runs among them
+  (`signoff/pending`). The two levels' IR drops under the kit add to 2.131%.
 
 ## Targets and measured results
 
@@ -84,9 +84,9 @@ by 10%, but their setup and hold checks stay at the typical library's flat 50 ps
 | top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 43.0 ps at SS, 56.4 ps; registers 175.1 to 537.8 ps, the partitions' clock pins 175.1 to 283.1 ps at SS (own report) | met | same run; `scripts/clock_report.py` on the final top |
 | top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 1.453% VDD, 1.726% VSS; 2.128% added with the partition's 0.401%; 733.6 mW | met | same run; `scripts/ir_flat_sum.py` on the two sign-off runs |
 | flat timing, all eight partitions | 0 | func setup +1.1 ps at SS, hold +6.4 ps at FF (both modes); both scan_in cuts' proofs hold (0 misses in func) | met | `scripts/flat_timing.sh` on the two sign-off runs of 2bc4801 |
-| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | `make kit-eco-top` stopped in its Vt-swap stage (DRT-1231 in detailed routing, after the swaps had reached +5.1 ps). The kit stage's database, filled by the final stage run by hand, gives SIGNOFF FAIL on three checks: setup -23.5 ps at SS (27 endpoints) and -6.0 ps into pass_out[18]; 15 pins over the slew limit (0.370 ns); port skew 47.0 ps and clock slew 60.6 ps. Banned cells 0 (90 INVx1 SLVT swapped), frozen cells 99.94% unmoved, gate-level runs 16 of 16 (seed3 included), equivalence, LVS, routing and IR pass; DRC not finished at this commit | open | `signoff run signoff/pse_eco.toml --record` at 2bc4801; runs/2026-12-27-thirteenth-pass.rst |
+| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | `make kit-eco-top` stopped in its Vt-swap stage (DRT-1231 in detailed routing, after the swaps had reached +5.1 ps). The kit stage's database, filled by the final stage run by hand, gives SIGNOFF FAIL on three checks: setup -23.5 ps at SS (27 endpoints) and -6.0 ps into pass_out[18]; 15 pins over the slew limit (0.370 ns); port skew 47.0 ps and clock slew 60.6 ps. Banned cells 0 (90 INVx1 SLVT swapped), frozen cells 99.94% unmoved, gate-level runs 16 of 16 (seed3 included), DRC on 563 windows, equivalence, LVS, routing and IR pass (27 checks) | open | `signoff run signoff/pse_eco.toml --record` at 2bc4801; runs/2026-12-27-thirteenth-pass.rst |
 | kit-update ECO: flat timing | 0 | func setup -23.5 ps at SS, the top's own worst path; hold +6.7 ps at FF, shift passes, both scan_in cuts' proofs hold | open | `make flat-timing-eco` (`scripts/flat_timing.sh` with the updated kit) on the two ECO sign-off runs of 2bc4801 |
-| kit-update ECO: IR drops added | 2.5% | not yet run: it reads the top ECO run's report, written when its DRC has finished | open | `make ir-sum-eco` |
+| kit-update ECO: IR drops added | 2.5% | 0.402% + 1.730% = 2.131% (top ECO 1.456% VDD, 1.730% VSS; 736.1 mW) | met | `make ir-sum-eco` on the two ECO sign-off runs of 2bc4801 |
 | kit-update ECO: SLVT share | at most 25% | partition ECO 3.6% (1,275 of 35,061); top ECO 3.2% (1,575 of 49,496) | met | `make slvt-partition-eco slvt-top-eco` at 2bc4801 |
 | kit-update ECO: scan shift | every chain | partition ECO 4 of 4; top ECO 16 of 16, the partition ECO's chains included | met | `make scan-shift-partition-eco scan-shift-top-eco` at 2bc4801 |
 
