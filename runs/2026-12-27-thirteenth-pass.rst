@@ -127,9 +127,13 @@ cells' nets::
     [ERROR DRT-1231] Pin u_eigen_tables.g_y\[13\].entry\[3\]$_DFF_P_/D does not have access point
 
 The kit stage itself met this error when it kept the untouched nets' wires, and routes every net
-again for that reason. The frozen top's Vt-swap stage, which also keeps them, routed. The likely
-fix is to route every net again in the ECO's Vt-swap and electrical stages as well, at about 45
-minutes a stage at 8 threads; that has not been run.
+again for that reason. The frozen top's Vt-swap stage, which also keeps them, routed. As a trial
+outside make, the same stage was run on the kit stage's database with every net's wires removed
+before its detailed routing (a wrapper around detailed_route in a scratch folder, not in the
+tree): it passed pin access, routed in 40 minutes at 8 threads with 0 router markers, and its
+stage report reads +5.1 ps at SS and +5.4 ps of hold after 50 Vt swaps. Routing every net again in
+the ECO's Vt-swap and electrical stages is therefore the next fix. It is not in the flow yet, and
+the trial's database was not signed off.
 
 To sign the kit stage's database off all the same, the ECO's final stage was run by hand on it
 (``FLOW_FROM=6_1_kit openroad -no_init -exit flow/final.tcl`` with the kit-eco-top stages'
@@ -177,8 +181,9 @@ missing file (``FAIL  flat_timing: cannot run: the kit ... is missing``), and ``
 What is open and what was not run
 ---------------------------------
 
-* The top's kit-update ECO: its Vt-swap stage's DRT-1231, then its electrical stage, and the clock
-  tree's port skew and slew under the kit. None of these has been run again.
+* The top's kit-update ECO: its Vt-swap stage's DRT-1231 (a trial that routes every net again
+  routed cleanly, above), then its electrical stage, and the clock tree's port skew and slew under
+  the kit. None of these is in the flow or signed off.
 * ``make signoff`` was not run as one command. Its steps ran one target at a time from one checkout,
   with the ECO's final stage by hand as above, so release 1.0 has not been made.
 * The plan's 40 ps placed reserve on the butterfly multiplier is not met (+3.7 ps at SS), and no
