@@ -136,8 +136,7 @@ unmapped index is ignored, and an unmapped index reads 0 (0x310 to 0x31F are unm
 SOLVE_CYCLES is cleared when a solve is accepted. It counts the clk cycles from the one in which the
 first charge beat is taken to the one in which the last potential beat is taken, both included, so a
 solve with both streams at full rate reads 35,137. During a solve it reads the running count, and
-afterwards it holds the final one. SOLVE_COUNT increments at the second rising clk edge after the one
-that takes the last potential beat of a solve, the edge at which SOLVING falls.
+afterwards it holds the final one. SOLVE_COUNT increments at the edge at which SOLVING falls.
 
 The eigenvalue tables hold Q3.13 values and have no reset. They are undefined after power-up and keep
 their contents through both resets, so the host must write all 80 entries before the first refill. For
@@ -156,8 +155,9 @@ STATUS
 ===== ============= ================================================================================
 bit   name          set while
 ===== ============= ================================================================================
-0     SOLVING       from its acceptance until the second rising clk edge after the one that takes its last
-                    potential beat
+0     SOLVING       from its acceptance until a rising clk edge from the second to the sixth after
+                    the one that takes its last potential beat (the sixth when the unload runs at
+                    full rate to its end)
 1     REFILLING     a refill runs
 2     SET_VALID     the active Green's set is valid
 3     SWAP_PENDING  a refill has completed since the last swap, and the next solve start will use it

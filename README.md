@@ -39,14 +39,14 @@ a time from one checkout of that commit, not as one `make signoff`:
   request and its fields are taken only while reg_req is still high at the capture edge), and with
   setup repair at 43 ps of uncertainty on the registers that the partitions' outputs reach. `signoff
   run signoff/pse.toml --record` gives **SIGNOFF PASS** (29 checks, DRC on 563 windows among them):
-  setup +5.2 ps at SS, hold +6.4 ps at FF, port skew 43.0 ps, clock slew 56.4 ps at TT, IR 1.453%
+  setup +5.2 ps at SS, hold +6.4 ps at FF (*estimate*), port skew 43.0 ps, clock slew 56.4 ps at TT, IR 1.453%
   and 1.726%, 733.6 mW, 0 pins over the slew limit. Flat timing of all eight partitions passes
-  (func setup +1.1 ps at SS, hold +6.4 ps at FF), and the two levels' IR drops add to 2.128%.
+  (func setup +1.1 ps at SS, hold +6.4 ps at FF, *estimate*), and the two levels' IR drops add to 2.128%.
 - The top's kit-update ECO (`make kit-eco-top`) swapped 90 INVx1 SLVT cells and repaired to
   -23.5 ps on its extraction. Its Vt-swap stage reached +5.1 ps by 50 swaps and then stopped in
   detailed routing (`[ERROR DRT-1231] Pin u_eigen_tables.g_y\[13\].entry\[3\]$_DFF_P_/D does not
   have access point`), so make did not finish it. The kit stage's database, filled by the ECO's
-  final stage run by hand, gives SIGNOFF FAIL on setup (-23.5 ps), slew (15 pins) and the clock
+  final stage run by hand, gives SIGNOFF FAIL on setup (-23.5 ps, *estimate*), slew (15 pins) and the clock
   tree's port skew (47.0 ps) and slew (60.6 ps), which the kit's added capacitance takes over their
   limits; the other 27 checks pass, DRC on 563 windows and the gate-level runs among them
   (`signoff/pending`). The two levels' IR drops under the kit add to 2.131%.
@@ -67,8 +67,8 @@ by 10%, but their setup and hold checks stay at the typical library's flat 50 ps
 | top's own cells | about 18,000 | 30,754 with the flow's mapping (buffers, scan and the 512-bit pass-through), 28,439 with buffers and ties aside (sign-off's size check); 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml --record` at 2bc4801 |
 | partition utilization at start | 52% | 52.5% of the fixed 171.8 x 141.8 um core | met (52 +- 1.5) | `scripts/check_floorplan.py` on the partition built at 2bc4801 |
 | outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,764 um2 | met | both sign-off runs at 2bc4801 |
-| placed setup slack at SS, partition | no worse than -47 ps | +0.8 ps (TNS 0) | met | `make place-partition` at 2bc4801 |
-| placed setup slack at SS, top | no worse than -47 ps | -3.5 ps (TNS -3.8 ps) | met | `make place-top` at 2bc4801 |
+| placed setup slack at SS, partition | no worse than -47 ps | +0.8 ps (TNS 0) (*estimate*) | met | `make place-partition` at 2bc4801 |
+| placed setup slack at SS, top | no worse than -47 ps | -3.5 ps (TNS -3.8 ps) (*estimate*) | met | `make place-top` at 2bc4801 |
 | multiplier's placed setup reserve (plan) | 40 ps | +3.7 ps at SS; no spare cells at either level | not met | placed partition of 2bc4801 |
 | scan chains | 4 per partition, 16 at the top, within 10% | partition 4 chains of 875 flops; top 16 chains of 71 (the reg_clk chain) to 2,627 flops, each clk chain opening with the partition chains that the RTL names | met | `scripts/check_floorplan.py` on the globally placed databases of 2bc4801 |
 | partition routed, setup / hold | 0 / 0 | +1.1 ps at SS / +8.8 ps at FF, both modes (*estimate*) | met | `signoff run signoff/pse_partition.toml --record` at 2bc4801 (SIGNOFF PASS) |
@@ -83,9 +83,9 @@ by 10%, but their setup and hold checks stay at the typical library's flat 50 ps
 | top DRC, LVS, routing, electrical, gate-level runs | clean, every run | DRC on 563 of 2,812 windows (no marker outside the 18 rules that stock blocks break), LVS, routing (0 router markers), 0 pins over the slew limit (worst 0.310 ns at SS) and 16 of 16 gate-level runs pass | met | same run |
 | top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 43.0 ps at SS, 56.4 ps; registers 175.1 to 537.8 ps, the partitions' clock pins 175.1 to 283.1 ps at SS (own report) | met | same run; `scripts/clock_report.py` on the final top |
 | top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 1.453% VDD, 1.726% VSS; 2.128% added with the partition's 0.401%; 733.6 mW | met | same run; `scripts/ir_flat_sum.py` on the two sign-off runs |
-| flat timing, all eight partitions | 0 | func setup +1.1 ps at SS, hold +6.4 ps at FF (both modes); both scan_in cuts' proofs hold (0 misses in func) | met | `scripts/flat_timing.sh` on the two sign-off runs of 2bc4801 |
-| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | `make kit-eco-top` stopped in its Vt-swap stage (DRT-1231 in detailed routing, after the swaps had reached +5.1 ps). The kit stage's database, filled by the final stage run by hand, gives SIGNOFF FAIL on three checks: setup -23.5 ps at SS (27 endpoints) and -6.0 ps into pass_out[18]; 15 pins over the slew limit (0.370 ns); port skew 47.0 ps and clock slew 60.6 ps. Banned cells 0 (90 INVx1 SLVT swapped), frozen cells 99.94% unmoved, gate-level runs 16 of 16 (seed3 included), DRC on 563 windows, equivalence, LVS, routing and IR pass (27 checks) | open | `signoff run signoff/pse_eco.toml --record` at 2bc4801; runs/2026-12-27-thirteenth-pass.rst |
-| kit-update ECO: flat timing | 0 | func setup -23.5 ps at SS, the top's own worst path; hold +6.7 ps at FF, shift passes, both scan_in cuts' proofs hold | open | `make flat-timing-eco` (`scripts/flat_timing.sh` with the updated kit) on the two ECO sign-off runs of 2bc4801 |
+| flat timing, all eight partitions | 0 | func setup +1.1 ps at SS, hold +6.4 ps at FF (both modes) (*estimate*); both scan_in cuts' proofs hold (0 misses in func) | met | `scripts/flat_timing.sh` on the two sign-off runs of 2bc4801 |
+| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | `make kit-eco-top` stopped in its Vt-swap stage (DRT-1231 in detailed routing, after the swaps had reached +5.1 ps). The kit stage's database, filled by the final stage run by hand, gives SIGNOFF FAIL on three checks: setup -23.5 ps at SS (27 endpoints) and -6.0 ps into pass_out[18] (*estimate*); 15 pins over the slew limit (0.370 ns); port skew 47.0 ps and clock slew 60.6 ps. Banned cells 0 (90 INVx1 SLVT swapped), frozen cells 99.94% unmoved, gate-level runs 16 of 16 (seed3 included), DRC on 563 windows, equivalence, LVS, routing and IR pass (27 checks) | open | `signoff run signoff/pse_eco.toml --record` at 2bc4801; runs/2026-12-27-thirteenth-pass.rst |
+| kit-update ECO: flat timing | 0 | func setup -23.5 ps at SS, the top's own worst path; hold +6.7 ps at FF (*estimate*), shift passes, both scan_in cuts' proofs hold | open | `make flat-timing-eco` (`scripts/flat_timing.sh` with the updated kit) on the two ECO sign-off runs of 2bc4801 |
 | kit-update ECO: IR drops added | 2.5% | 0.402% + 1.730% = 2.131% (top ECO 1.456% VDD, 1.730% VSS; 736.1 mW) | met | `make ir-sum-eco` on the two ECO sign-off runs of 2bc4801 |
 | kit-update ECO: SLVT share | at most 25% | partition ECO 3.6% (1,275 of 35,061); top ECO 3.2% (1,575 of 49,496) | met | `make slvt-partition-eco slvt-top-eco` at 2bc4801 |
 | kit-update ECO: scan shift | every chain | partition ECO 4 of 4; top ECO 16 of 16, the partition ECO's chains included | met | `make scan-shift-partition-eco scan-shift-top-eco` at 2bc4801 |
