@@ -80,13 +80,15 @@ kit-eco-top: kit-eco-partition $(if $(ECO_FROZEN_DEPS),final-top)
 	@$(KIT_ECO_TOP_ENV) FLOW_FROM=6_1_kit FLOW_TO=6_2_vt $(STAMP) $(KIT_ECO_TOP)/6_2_vt.stamp \
 	  $(ENV_KEYS) FLOW_BLOCK_VIEWS FLOW_KIT FLOW_FROM FLOW_TO --log $(KIT_ECO_TOP)/logs/6_2_vt.log \
 	  --inputs $(KIT_ECO_TOP)/6_1_kit.odb $(KIT_ECO_TOP)/6_1_kit.spef $(KIT_ECO_TOP_INPUTS) flow/lib/repair.tcl flow/vt_eco.tcl \
+	    flow/pse/kit_reroute.tcl flow/pse/kit_vt.tcl \
 	  --outputs $(KIT_ECO_TOP)/6_2_vt.odb $(KIT_ECO_TOP)/6_2_vt.rpt \
-	  -- $(RUN_OPENROAD) flow/vt_eco.tcl
+	  -- $(RUN_OPENROAD) flow/pse/kit_vt.tcl
 	@$(KIT_ECO_TOP_ENV) FLOW_FROM=6_2_vt FLOW_TO=6_3_drv $(STAMP) $(KIT_ECO_TOP)/6_3_drv.stamp \
 	  $(ENV_KEYS) FLOW_BLOCK_VIEWS FLOW_KIT FLOW_FROM FLOW_TO --log $(KIT_ECO_TOP)/logs/6_3_drv.log \
 	  --inputs $(KIT_ECO_TOP)/6_2_vt.odb $(KIT_ECO_TOP_INPUTS) flow/lib/eco.tcl flow/drv_eco.tcl \
+	    flow/pse/kit_reroute.tcl flow/pse/kit_clock.tcl flow/pse/kit_drv.tcl \
 	  --outputs $(KIT_ECO_TOP)/6_3_drv.odb $(KIT_ECO_TOP)/6_3_drv.rpt \
-	  -- $(RUN_OPENROAD) flow/drv_eco.tcl
+	  -- $(RUN_OPENROAD) flow/pse/kit_drv.tcl
 	@$(KIT_ECO_TOP_ENV) FLOW_FROM=6_3_drv $(STAMP) $(KIT_ECO_TOP)/6_final.stamp \
 	  $(ENV_KEYS) FLOW_BLOCK_VIEWS FLOW_KIT FLOW_FROM --log $(KIT_ECO_TOP)/logs/6_final.log \
 	  --inputs $(KIT_ECO_TOP)/6_3_drv.odb $(KIT_ECO_TOP_INPUTS) flow/final.tcl \
