@@ -64,7 +64,8 @@ kit-eco-partition: kit-update $(if $(ECO_FROZEN_DEPS),final-partition)
 
 # The top reads the partition through the views of the partition's ECO (FLOW_BLOCK_VIEWS). Its
 # ECO routes every net again, so Vt swaps and electrical repair on the routed database's own
-# extraction follow, as in the frozen flow, and its final stage fills it.
+# extraction follow, as in the frozen flow, then Vt swaps once more on the electrical stage's own
+# extraction, and its final stage fills it.
 KIT_ECO_TOP_ENV := FLOW_LEVEL=pse FLOW_BUILD=$(KIT_ECO_TOP) NUM_THREADS=$(TOP_THREADS) FLOW_BLOCK_VIEWS=$(KIT_ECO_VIEWS) \
 	$(KIT_ECO_ENV)
 KIT_ECO_TOP_INPUTS := $(KIT_INPUTS) $(KIT_ECO_VIEW_FILES) $(SDC)/pse.func.sdc $(SDC)/pse.shift.sdc $(LIB) flow/pse/setup.tcl
@@ -89,9 +90,15 @@ kit-eco-top: kit-eco-partition $(if $(ECO_FROZEN_DEPS),final-top)
 	    flow/pse/kit_reroute.tcl flow/pse/kit_clock.tcl flow/pse/kit_drv.tcl \
 	  --outputs $(KIT_ECO_TOP)/6_3_drv.odb $(KIT_ECO_TOP)/6_3_drv.rpt \
 	  -- $(RUN_OPENROAD) flow/pse/kit_drv.tcl
-	@$(KIT_ECO_TOP_ENV) FLOW_FROM=6_3_drv $(STAMP) $(KIT_ECO_TOP)/6_final.stamp \
+	@$(KIT_ECO_TOP_ENV) FLOW_FROM=6_3_drv FLOW_TO=6_4_vt $(STAMP) $(KIT_ECO_TOP)/6_4_vt.stamp \
+	  $(ENV_KEYS) FLOW_BLOCK_VIEWS FLOW_KIT FLOW_FROM FLOW_TO --log $(KIT_ECO_TOP)/logs/6_4_vt.log \
+	  --inputs $(KIT_ECO_TOP)/6_3_drv.odb $(KIT_ECO_TOP_INPUTS) flow/lib/repair.tcl flow/vt_eco.tcl \
+	    flow/pse/kit_reroute.tcl flow/pse/kit_vt_routed.tcl \
+	  --outputs $(KIT_ECO_TOP)/6_4_vt.odb $(KIT_ECO_TOP)/6_4_vt.rpt \
+	  -- $(RUN_OPENROAD) flow/pse/kit_vt_routed.tcl
+	@$(KIT_ECO_TOP_ENV) FLOW_FROM=6_4_vt $(STAMP) $(KIT_ECO_TOP)/6_final.stamp \
 	  $(ENV_KEYS) FLOW_BLOCK_VIEWS FLOW_KIT FLOW_FROM --log $(KIT_ECO_TOP)/logs/6_final.log \
-	  --inputs $(KIT_ECO_TOP)/6_3_drv.odb $(KIT_ECO_TOP_INPUTS) flow/final.tcl \
+	  --inputs $(KIT_ECO_TOP)/6_4_vt.odb $(KIT_ECO_TOP_INPUTS) flow/final.tcl \
 	  --outputs $(KIT_ECO_TOP)/6_final.odb $(KIT_ECO_TOP)/6_final.def $(KIT_ECO_TOP)/6_final.v \
 	    $(KIT_ECO_TOP)/6_final.spef $(KIT_ECO_TOP)/6_final.rpt \
 	  -- $(RUN_OPENROAD) flow/final.tcl
