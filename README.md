@@ -149,8 +149,15 @@ top does through the partition's view.
 The kit-update ECO of the partition is one stage (`flow/kit_eco.tcl`): banned cells swapped for
 their LVT twins, repair on the updated kit's extraction with the frozen cells locked, and routing.
 The top's ECO routes every net again, so the frozen flow's Vt-swap and electrical-repair stages
-follow it on the updated kit (`FLOW_KIT`), and a final stage fills it (`build/pse_eco`: 6_1_kit,
-6_2_vt, 6_3_drv, 6_final).
+follow it on the updated kit (`FLOW_KIT`). Each of them routes every net again too
+(`flow/pse/kit_reroute.tcl`), since with the other wires kept the router found no access point on a
+register pin beside the changed cells (DRT-1231). The electrical stage also sizes up the clock-tree
+buffers that drive a clock pin over 62 ps of slew, or a port register more than 43.5 ps after the
+mean clock arrival, at the slow corner (`flow/pse/kit_clock.tcl`), where the kit's added capacitance
+takes the frozen tree's port skew and clock slew over their limits. A second Vt-swap stage then
+repairs on the electrical stage's own extraction, whose routing moves wires that no repair has
+seen, and a final stage fills the database (`build/pse_eco`: 6_1_kit, 6_2_vt, 6_3_drv, 6_4_vt,
+6_final).
 
 Each stage repeats only when the content of its inputs changed. The thread counts are pinned per
 level and stage in the Makefile (`PARTITION_THREADS` 4 up to routing and `PARTITION_LATE_THREADS`
