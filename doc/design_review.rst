@@ -697,3 +697,22 @@ Further findings came from the sixth pass.
        after its kit stage, and a final stage that fills it (commit 5482093).
      - In kit mode on the partition's ECO database the Vt-swap stage went from +4.1 to +5.3 ps with
        2 swaps. The top's ECO result is in 2026-12-27-thirteenth-pass.
+   * - C-38
+     - The top ECO's Vt-swap stage, keeping the untouched nets' wires, stopped in detailed routing
+       with DRT-1231 on a register's D pin. Under the kit's 8% more capacitance the frozen clock
+       tree read 47.0 ps of port skew (at most 46.85) and 60.6 ps of clock slew (at most 60).
+     - The ECO's Vt-swap and electrical stages route every net again (commit 25ca93a). The
+       electrical stage sizes up the clock buffers that drive a clock pin over 62 ps or a port
+       register more than 43.5 ps after the mean at the slow corner, and a second Vt-swap stage
+       repairs on its own extraction (commit 878d63a).
+     - Stage figures and sign-off of the ECO in 2026-12-27-fourteenth-pass: port skew 43.5 ps,
+       clock slew 56.5 ps, 0 slew pins, +4.4 ps at the final stage.
+   * - C-39
+     - The interface gave SOLVING's fall, and SOLVE_COUNT's increment, at the second clk edge after
+       the one that takes the last potential beat. The sequencer also waits for the partitions'
+       unload done, which in an unload at full rate to its end arrives at the fifth edge, so a
+       CTRL start written at the third to fifth edge was ignored.
+     - The interface gives the fall at an edge from the second to the sixth after that one, the
+       sixth at full rate. No RTL change.
+     - A monitor in a scratch build of the testbench saw the sixth edge in every full-rate unload
+       and the second after stalls (2026-12-27-fourteenth-pass).

@@ -163,6 +163,15 @@ top         final      2bc4801      4.1       0          6.4        --         0
 top         sign-off   2bc4801      5.2       0          6.4        --         0         2.8%  7,349 um2    2026-12-27-thirteenth-pass (SIGNOFF PASS, 29 checks, DRC on 563 windows)
 top         kit ECO    2bc4801      -23.5     -222       8.6        --         0         --    --           2026-12-27-thirteenth-pass (kit stage; 90 swapped; the Vt-swap stage then stopped on DRT-1231)
 top         ECO s-off  2bc4801      -23.5     -217       6.4        --         0         3.2%  --           2026-12-27-thirteenth-pass (kit stage filled by hand; FAIL: slack, electrical, clocks)
+top         vt (ECO)   25ca93a      5.1       0          5.4        --         0         3.3%  7,378 um2    2026-12-27-fourteenth-pass (50 swaps; every net routed again, DRT-1231 gone)
+top         drv (ECO)  25ca93a      -3.7      -4         8.4        --         0         3.3%  7,380 um2    2026-12-27-fourteenth-pass (own extraction; 8 buffers, 6 clock buffers sized)
+top         ECO s-off  25ca93a      -3.7      -4         8.4        --         not run   --    7,380 um2    2026-12-27-fourteenth-pass (--only slack,electrical,clocks: 0 slew pins, port skew 43.5 ps)
+top         vt again   878d63a      4.4       0          8.4        --         0         3.3%  7,380 um2    2026-12-27-fourteenth-pass (7 swaps on the drv stage's extraction)
+top         final ECO  878d63a      4.4       0          8.4        --         --        --    7,380 um2    2026-12-27-fourteenth-pass (own extraction, filled)
+partition   sign-off   7f77459 (8)  1.1       0          8.8        --         0         3.2%  4,721 um2    2026-12-27-fourteenth-pass (make signoff: SIGNOFF PASS, 28 checks)
+partition   ECO s-off  7f77459 (8)  4.1       0          14.5       --         0         3.6%  4,724 um2    2026-12-27-fourteenth-pass (make signoff: SIGNOFF PASS, 29 checks)
+top         sign-off   7f77459      5.2       0          6.4        --         0         2.8%  7,349 um2    2026-12-27-fourteenth-pass (make signoff: SIGNOFF PASS, 29 checks)
+top         ECO s-off  7f77459      4.4       0          8.4        --         0         3.3%  7,380 um2    2026-12-27-fourteenth-pass (make signoff: SIGNOFF PASS, 30 checks)
 =========== ========== ============ ========= ========== ========== ========== ========= ===== ============ ==============================
 
 Hold figures of placed rows are before the clock tree and before hold repair. Sign-off rows give the

@@ -14,20 +14,20 @@ pse,synth_cells,30754
 pse,timed_endpoints,36659
 pse,wire_length_um,1.39681e+06
 pse_eco,bench_solve_cycles,35136
-pse_eco,cell_area_um2,7378.14
+pse_eco,cell_area_um2,7380.18
 pse_eco,core_area_um2,272297
 pse_eco,die_area_um2,274764
 pse_eco,excepted_endpoints,340
 pse_eco,exceptions,20
 pse_eco,frozen_unmoved_share,0.999372
-pse_eco,hold_slack_ns,0.008587
+pse_eco,hold_slack_ns,0.008386
 pse_eco,max_delays_ns,14.937
 pse_eco,period_ns,0.937
-pse_eco,power_mw,736.059
-pse_eco,setup_slack_ns,-0.023505
+pse_eco,power_mw,736.087
+pse_eco,setup_slack_ns,0.004437
 pse_eco,synth_cells,30754
 pse_eco,timed_endpoints,36659
-pse_eco,wire_length_um,1.39683e+06
+pse_eco,wire_length_um,1.39684e+06
 pse_partition,bench_solve_cycles,35136
 pse_partition,cell_area_um2,4721.37
 pse_partition,core_area_um2,24349

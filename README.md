@@ -20,36 +20,30 @@ The partition above is the eleventh pass's (171.8 x 141.8 um core, built by make
 commit 0ce824c). The thirteenth pass rebuilt it by make at 2bc4801 with the same stage figures and
 sign-off figures.
 
-**Status: the partition, its kit-update ECO and the top are signed off (SIGNOFF PASS), and every
-project check of the frozen design passes; the top's kit-update ECO is open; release 1.0 has not
-been made.**
+**Status: signed off. One `make signoff` at commit 7f77459 gives SIGNOFF PASS at the partition,
+its kit-update ECO, the top and the top's kit-update ECO, and every project check of the frozen
+design and of both ECOs passes. Release 1.0 (`make handoff` and a release run) has not been made.**
 
-The thirteenth pass (runs/2026-12-27-thirteenth-pass.rst) rebuilt every level by make from the
-commits up to 2bc4801, in an empty build folder. The steps of `make signoff` were run one target at
-a time from one checkout of that commit, not as one `make signoff`:
+The fourteenth pass (runs/2026-12-27-fourteenth-pass.rst) finished the top's kit-update ECO by make
+and then ran `make signoff SIGNOFF_FLAGS=--record` as one command, on the databases that the
+thirteenth pass built by make at 2bc4801 in an empty build folder (their stamps unchanged) and on
+the top ECO's new stages:
 
-- The partition (`make gds-partition views-partition`, flow unchanged since 0ce824c) gives
-  **SIGNOFF PASS** with `signoff run signoff/pse_partition.toml --record` (28 checks, none open):
-  setup +1.1 ps at SS, hold +8.8 ps at FF, port-register skew 31.0 ps, clock slew 33.2 ps at TT,
-  IR 0.400% and 0.401%, 88.0 mW. Its kit-update ECO (`make kit-eco-partition`) gives **SIGNOFF
-  PASS** with `signoff/pse_partition_eco.toml` (29 checks): no banned cell, 99.95% of frozen
-  instances unmoved, setup +4.1 ps, hold +14.5 ps, IR 0.402%. These timing figures rest on the
-  SRAMs' typical-only view and are estimates (see the targets).
-- The top was laid out again from synthesis with the register port's mend (commit 376d442: a
-  request and its fields are taken only while reg_req is still high at the capture edge), and with
-  setup repair at 43 ps of uncertainty on the registers that the partitions' outputs reach. `signoff
-  run signoff/pse.toml --record` gives **SIGNOFF PASS** (29 checks, DRC on 563 windows among them):
-  setup +5.2 ps at SS, hold +6.4 ps at FF (*estimate*), port skew 43.0 ps, clock slew 56.4 ps at TT, IR 1.453%
-  and 1.726%, 733.6 mW, 0 pins over the slew limit. Flat timing of all eight partitions passes
-  (func setup +1.1 ps at SS, hold +6.4 ps at FF, *estimate*), and the two levels' IR drops add to 2.128%.
-- The top's kit-update ECO (`make kit-eco-top`) swapped 90 INVx1 SLVT cells and repaired to
-  -23.5 ps on its extraction. Its Vt-swap stage reached +5.1 ps by 50 swaps and then stopped in
-  detailed routing (`[ERROR DRT-1231] Pin u_eigen_tables.g_y\[13\].entry\[3\]$_DFF_P_/D does not
-  have access point`), so make did not finish it. The kit stage's database, filled by the ECO's
-  final stage run by hand, gives SIGNOFF FAIL on setup (-23.5 ps, *estimate*), slew (15 pins) and the clock
-  tree's port skew (47.0 ps) and slew (60.6 ps), which the kit's added capacitance takes over their
-  limits; the other 27 checks pass, DRC on 563 windows and the gate-level runs among them
-  (`signoff/pending`). The two levels' IR drops under the kit add to 2.131%.
+- The partition gives **SIGNOFF PASS** (28 checks, none open): setup +1.1 ps at SS, hold +8.8 ps
+  at FF (*estimate*), port-register skew 31.0 ps, clock slew 33.2 ps at TT, IR 0.401%, 88.0 mW.
+  Its kit-update ECO (`make kit-eco-partition`) gives **SIGNOFF PASS** (29 checks): no banned
+  cell, 99.95% of frozen instances unmoved, setup +4.1 ps, hold +14.5 ps (*estimate*), IR 0.402%.
+- The top (laid out at 2bc4801 with the register port's mend of commit 376d442) gives **SIGNOFF
+  PASS** (29 checks, DRC on 563 windows among them): setup +5.2 ps at SS, hold +6.4 ps at FF
+  (*estimate*), port skew 43.0 ps, clock slew 56.4 ps at TT, IR 1.453% and 1.726%, 733.6 mW, 0
+  pins over the slew limit. Flat timing of all eight partitions passes (func setup +1.1 ps at SS,
+  hold +6.4 ps at FF, *estimate*), and the two levels' IR drops add to 2.128%.
+- The top's kit-update ECO (`make kit-eco-top`, stages of commits 25ca93a and 878d63a) gives
+  **SIGNOFF PASS** (30 checks, DRC on 563 windows among them): 90 INVx1 SLVT cells swapped, 99.94%
+  of frozen instances unmoved, setup +4.4 ps at SS, hold +8.4 ps at FF (*estimate*), port skew 43.5
+  ps, clock slew 56.5 ps, 0 slew pins, IR 1.456% and 1.730%, 736.1 mW. Its flat timing passes (func
+  setup +4.1 ps, hold +6.9 ps, *estimate*), and the two levels' IR drops under the kit add to
+  2.131%.
 
 ## Targets and measured results
 
@@ -71,24 +65,24 @@ by 10%, but their setup and hold checks stay at the typical library's flat 50 ps
 | placed setup slack at SS, top | no worse than -47 ps | -3.5 ps (TNS -3.8 ps) (*estimate*) | met | `make place-top` at 2bc4801 |
 | multiplier's placed setup reserve (plan) | 40 ps | +3.7 ps at SS; no spare cells at either level | not met | placed partition of 2bc4801 |
 | scan chains | 4 per partition, 16 at the top, within 10% | partition 4 chains of 875 flops; top 16 chains of 71 (the reg_clk chain) to 2,627 flops, each clk chain opening with the partition chains that the RTL names | met | `scripts/check_floorplan.py` on the globally placed databases of 2bc4801 |
-| partition routed, setup / hold | 0 / 0 | +1.1 ps at SS / +8.8 ps at FF, both modes (*estimate*) | met | `signoff run signoff/pse_partition.toml --record` at 2bc4801 (SIGNOFF PASS) |
+| partition routed, setup / hold | 0 / 0 | +1.1 ps at SS / +8.8 ps at FF, both modes (*estimate*) | met | `make signoff` at 7f77459: `signoff run signoff/pse_partition.toml --record` (SIGNOFF PASS, 28 checks) on the partition of 2bc4801 |
 | partition clocks | port skew 46.9 ps, clock slew 60 ps at TT | 31.0 ps at SS, 33.2 ps | met | same run |
 | partition power, IR drop | IR at most 0.6% (the partition's share) | 88.0 mW, 0.400% VDD and 0.401% VSS | met | same run |
 | partition DRC, LVS, routing, gate-level runs | clean, every run | DRC on 54 windows, LVS, routing (0 router markers), electrical and 16 of 16 gate-level runs pass | met | same run |
-| SLVT share | at most 25% | partition 3.2% (1,115 of 35,038 cells), its ECO 3.6% (1,275 of 35,061); top 2.8% (1,375 of 49,348) | met | `scripts/slvt_share.py` on the final databases of 2bc4801 |
-| scan shift through every chain | every chain | partition 4 of 4, its ECO 4 of 4; top 16 of 16, the partitions' chains included | met | `scripts/scan_shift_sim.py` on the routed netlists of 2bc4801 |
-| four-state outputs after reset | no unknown control output | all known in 446 cycles | met | `scripts/four_state_sim.sh` at 2bc4801 (RTL of 376d442) |
-| kit-update ECO: partition | SIGNOFF PASS of signoff/pse_partition_eco.toml | PASS: no banned cell (36 INVx1 SLVT swapped), 99.95% of frozen instances unmoved, setup +4.1 ps at SS (-10.7 ps before the ECO's repair) / hold +14.5 ps at FF (*estimate*), IR 0.402%, port skew 31.5 ps, clock slew 34.3 ps. The butterfly multiplier keeps +4.4 ps before repair and +9.5 ps after it (ECO stage, on its own parasitics) | met | `signoff run signoff/pse_partition_eco.toml --record` at 2bc4801 |
-| top routed, setup / hold | 0 / 0 | +5.2 ps at SS / +6.4 ps at FF, both modes (*estimate*) | met | `signoff run signoff/pse.toml --record` at 2bc4801 (SIGNOFF PASS, 29 checks) |
+| SLVT share | at most 25% | partition 3.2% (1,115 of 35,038 cells), its ECO 3.6% (1,275 of 35,061); top 2.8% (1,375 of 49,348) | met | `scripts/slvt_share.py` in `make signoff` at 7f77459, on the final databases of 2bc4801 |
+| scan shift through every chain | every chain | partition 4 of 4, its ECO 4 of 4; top 16 of 16, the partitions' chains included | met | `scripts/scan_shift_sim.py` in `make signoff` at 7f77459, on the routed netlists of 2bc4801 |
+| four-state outputs after reset | no unknown control output | all known in 446 cycles | met | `scripts/four_state_sim.sh` in `make signoff` at 7f77459 (RTL of 376d442) |
+| kit-update ECO: partition | SIGNOFF PASS of signoff/pse_partition_eco.toml | PASS: no banned cell (36 INVx1 SLVT swapped), 99.95% of frozen instances unmoved, setup +4.1 ps at SS (-10.7 ps before the ECO's repair) / hold +14.5 ps at FF (*estimate*), IR 0.402%, port skew 31.5 ps, clock slew 34.3 ps. The butterfly multiplier keeps +4.4 ps before repair and +9.5 ps after it (ECO stage, on its own parasitics) | met | `make signoff` at 7f77459: `signoff run signoff/pse_partition_eco.toml --record` (SIGNOFF PASS, 29 checks) |
+| top routed, setup / hold | 0 / 0 | +5.2 ps at SS / +6.4 ps at FF, both modes (*estimate*) | met | `make signoff` at 7f77459: `signoff run signoff/pse.toml --record` (SIGNOFF PASS, 29 checks) on the top of 2bc4801 |
 | top DRC, LVS, routing, electrical, gate-level runs | clean, every run | DRC on 563 of 2,812 windows (no marker outside the 18 rules that stock blocks break), LVS, routing (0 router markers), 0 pins over the slew limit (worst 0.310 ns at SS) and 16 of 16 gate-level runs pass | met | same run |
 | top clocks | port skew 46.9 ps, clock slew 60 ps at TT | 43.0 ps at SS, 56.4 ps; registers 175.1 to 537.8 ps, the partitions' clock pins 175.1 to 283.1 ps at SS (own report) | met | same run; `scripts/clock_report.py` on the final top |
 | top IR drop, and the two levels added | 1.9% at the top, 2.5% added | 1.453% VDD, 1.726% VSS; 2.128% added with the partition's 0.401%; 733.6 mW | met | same run; `scripts/ir_flat_sum.py` on the two sign-off runs |
-| flat timing, all eight partitions | 0 | func setup +1.1 ps at SS, hold +6.4 ps at FF (both modes) (*estimate*); both scan_in cuts' proofs hold (0 misses in func) | met | `scripts/flat_timing.sh` on the two sign-off runs of 2bc4801 |
-| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | `make kit-eco-top` stopped in its Vt-swap stage (DRT-1231 in detailed routing, after the swaps had reached +5.1 ps). The kit stage's database, filled by the final stage run by hand, gives SIGNOFF FAIL on three checks: setup -23.5 ps at SS (27 endpoints) and -6.0 ps into pass_out[18] (*estimate*); 15 pins over the slew limit (0.370 ns); port skew 47.0 ps and clock slew 60.6 ps. Banned cells 0 (90 INVx1 SLVT swapped), frozen cells 99.94% unmoved, gate-level runs 16 of 16 (seed3 included), DRC on 563 windows, equivalence, LVS, routing and IR pass (27 checks) | open | `signoff run signoff/pse_eco.toml --record` at 2bc4801; runs/2026-12-27-thirteenth-pass.rst |
-| kit-update ECO: flat timing | 0 | func setup -23.5 ps at SS, the top's own worst path; hold +6.7 ps at FF (*estimate*), shift passes, both scan_in cuts' proofs hold | open | `make flat-timing-eco` (`scripts/flat_timing.sh` with the updated kit) on the two ECO sign-off runs of 2bc4801 |
-| kit-update ECO: IR drops added | 2.5% | 0.402% + 1.730% = 2.131% (top ECO 1.456% VDD, 1.730% VSS; 736.1 mW) | met | `make ir-sum-eco` on the two ECO sign-off runs of 2bc4801 |
-| kit-update ECO: SLVT share | at most 25% | partition ECO 3.6% (1,275 of 35,061); top ECO 3.2% (1,575 of 49,496) | met | `make slvt-partition-eco slvt-top-eco` at 2bc4801 |
-| kit-update ECO: scan shift | every chain | partition ECO 4 of 4; top ECO 16 of 16, the partition ECO's chains included | met | `make scan-shift-partition-eco scan-shift-top-eco` at 2bc4801 |
+| flat timing, all eight partitions | 0 | func setup +1.1 ps at SS, hold +6.4 ps at FF (both modes) (*estimate*); both scan_in cuts' proofs hold (0 misses in func) | met | `scripts/flat_timing.sh` in `make signoff` at 7f77459, on its two sign-off runs |
+| kit-update ECO: top | SIGNOFF PASS of signoff/pse_eco.toml | PASS, 30 checks: no banned cell (90 INVx1 SLVT swapped), 99.94% of frozen instances unmoved, setup +4.4 ps at SS / hold +8.4 ps at FF (*estimate*), port skew 43.5 ps, clock slew 56.5 ps at TT, 0 slew pins (worst 0.317 ns), IR 1.456% VDD and 1.730% VSS, 736.1 mW, DRC on 563 windows, gate-level runs 16 of 16 | met | `make signoff` at 7f77459: `signoff run signoff/pse_eco.toml --record` on `make kit-eco-top` of 878d63a; runs/2026-12-27-fourteenth-pass.rst |
+| kit-update ECO: flat timing | 0 | func setup +4.1 ps at SS, hold +6.9 ps at FF (both modes) (*estimate*); both scan_in cuts' proofs hold | met | `scripts/flat_timing.sh` with the updated kit in `make signoff` at 7f77459, on its two ECO sign-off runs |
+| kit-update ECO: IR drops added | 2.5% | 0.402% + 1.730% = 2.131% (top ECO 1.456% VDD, 1.730% VSS; 736.1 mW) | met | `scripts/ir_flat_sum.py --eco` in `make signoff` at 7f77459, on its two ECO sign-off runs |
+| kit-update ECO: SLVT share | at most 25% | partition ECO 3.6% (1,275 of 35,061); top ECO 3.3% (1,632 of 49,504) | met | `scripts/slvt_share.py` in `make signoff` at 7f77459 |
+| kit-update ECO: scan shift | every chain | partition ECO 4 of 4; top ECO 16 of 16, the partition ECO's chains included | met | `scripts/scan_shift_sim.py` in `make signoff` at 7f77459 |
 
 ## Layout of the repository
 
