@@ -55,12 +55,12 @@ by 10%, but their setup and hold checks stay at the typical library's flat 50 ps
 | solve cycles, load to unload | at most 40,000 | 35,136 cycles from the cycle of the first charge beat to that of the last potential beat (SOLVE_CYCLES, which counts both, reads 35,137), CONFLICT_DEPTH 8 | met | testbench `workload`; `signoff run signoff/pse.toml --only lock,design,bench,coverage,mutants` at dd1b613 |
 | bit-exact potentials against the model | every word | every bench run passes | met | same run |
 | model against double precision | 0.1% of the largest potential | 0.059% worst of six cases | met | `pytest model/tests`, 9600def |
-| coverage, lines / branches | 90% / 90% | partition 99.2% / 96.3% (24 never-addressed twiddle points excluded with their reason); top 97.3% / 91.9% | met | partition sign-off run at 2bc4801; top in the `--only` run at dd1b613 |
+| coverage, lines / branches | 90% / 90% | partition 99.2% / 96.3% (24 never-addressed twiddle points excluded with their reason); top 97.3% / 91.9% | met | partition sign-off run of `make signoff` at 7f77459; top in the `--only` run at dd1b613 (the top's run of `make signoff` at 7f77459 reads the same 97.3% / 91.9%) |
 | mutants, all / control | 26 of 30, 14 of 20 | partition 86.7% and 85.0% killed, the survivors argued equivalent under C-23; top 100% and 95%, the control survivor u_part6.u_addr_gen.fire argued equivalent under C-13 | met | same runs |
-| partition cells at first synthesis | about 26,000 | 28,698 at depth 8 with the split read path and the Booth-digit registers (31,422 before them) | nearest depth chosen at 48c43be | partition sign-off run at 2bc4801 |
-| top's own cells | about 18,000 | 30,754 with the flow's mapping (buffers, scan and the 512-bit pass-through), 28,439 with buffers and ties aside (sign-off's size check); 18,528 plain at daae96a | over the estimate | `signoff run signoff/pse.toml --record` at 2bc4801 |
+| partition cells at first synthesis | about 26,000 | 28,698 at depth 8 with the split read path and the Booth-digit registers (31,422 before them) | nearest depth chosen at 48c43be | partition sign-off run of `make signoff` at 7f77459 |
+| top's own cells | about 18,000 | 30,754 with the flow's mapping (buffers, scan and the 512-bit pass-through), 28,439 with buffers and ties aside (sign-off's size check); 18,528 plain at daae96a | over the estimate | top sign-off run of `make signoff` at 7f77459 |
 | partition utilization at start | 52% | 52.5% of the fixed 171.8 x 141.8 um core | met (52 +- 1.5) | `scripts/check_floorplan.py` on the partition built at 2bc4801 |
-| outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,764 um2 | met | both sign-off runs at 2bc4801 |
+| outlines | partition at most 24,700 um2, top at most 275,000 um2 | 24,689 um2; top 274,764 um2 | met | both sign-off runs of `make signoff` at 7f77459 |
 | placed setup slack at SS, partition | no worse than -47 ps | +0.8 ps (TNS 0) (*estimate*) | met | `make place-partition` at 2bc4801 |
 | placed setup slack at SS, top | no worse than -47 ps | -3.5 ps (TNS -3.8 ps) (*estimate*) | met | `make place-top` at 2bc4801 |
 | multiplier's placed setup reserve (plan) | 40 ps | +3.7 ps at SS; no spare cells at either level | not met | placed partition of 2bc4801 |
