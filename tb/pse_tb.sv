@@ -492,6 +492,13 @@ module pse_tb;
     check_status(status, care, value, what);
   endtask
 
+  // WALL, SOLVE_CYCLES and SOLVE_COUNT read 0 after rst_n (interface, register map and rst_n alone)
+  task automatic expect_cleared(input string what);
+    expect_reg(REG_WALL, 32'h0, {"WALL ", what});
+    expect_reg(REG_SOLVE_CYCLES, 32'h0, {"SOLVE_CYCLES ", what});
+    expect_reg(REG_SOLVE_COUNT, 32'h0, {"SOLVE_COUNT ", what});
+  endtask
+
   // eigenvalue tables, entries 0-31 EIG_X, 32-63 EIG_Y, 64-79 EIG_Z as in the case files
   logic [15:0] table_shadow [TABLE_ENTRIES];
   bit wall_shadow = 1'b0;
@@ -1121,6 +1128,8 @@ module pse_tb;
       end
     join
     expect_status(8'h1F, 8'h00, "after rst_n in the z pass");
+    expect_cleared("after rst_n in the z pass");
+    wall_shadow = 1'b0;
     fork
       core_reset_pulse();
       begin
@@ -1153,6 +1162,12 @@ module pse_tb;
     wait_refill("refill after the resets");
     start_solve("cos_random");
     finish_solve(cycles);
+
+    // rst_n alone after a completed solve clears its counters and WALL
+    reg_write_word(REG_WALL, 32'h1);
+    core_reset_pulse();
+    expect_cleared("after rst_n following a solve");
+    wall_shadow = 1'b0;
   endtask
 
   task automatic test_crossing();
@@ -1393,6 +1408,7 @@ module pse_tb;
     reg_access(1'b0, REG_ID, 32'h0, first_read, 1'b1);
     if (first_read !== ID_VALUE) fail($sformatf("ID in the first access after both resets reads %08h", first_read));
     expect_status(8'hDF, 8'h00, "after both resets");
+    expect_cleared("after both resets");
 
     case (test_name)
       "workload": test_workload();
