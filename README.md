@@ -47,15 +47,18 @@ the top ECO's new stages:
 
 ## Targets and measured results
 
+The bench gained its checks of WALL, SOLVE_CYCLES and SOLVE_COUNT after rst_n at commit 9352bf1.
+They pass on the RTL in CI, but the gate-level runs of both levels' sign-off above used the bench
+before them, and have not been run with it (runs/2026-12-28-reset-values.rst).
 Figures marked *estimate* rest on the SRAMs' typical-only view: sign-off derates the macros' delays
 by 10%, but their setup and hold checks stay at the typical library's flat 50 ps at every corner.
 
 | target | limit | measured | status | run, commit |
 |---|---|---|---|---|
-| solve cycles, load to unload | at most 40,000 | 35,136 cycles from the cycle of the first charge beat to that of the last potential beat (SOLVE_CYCLES, which counts both, reads 35,137), CONFLICT_DEPTH 8 | met | testbench `workload`; `signoff run signoff/pse.toml --only lock,design,bench,coverage,mutants` at dd1b613 |
+| solve cycles, load to unload | at most 40,000 | 35,136 cycles from the cycle of the first charge beat to that of the last potential beat (SOLVE_CYCLES, which counts both, reads 35,137), CONFLICT_DEPTH 8 | met | testbench `workload`; `signoff run signoff/pse.toml --only lock,design,bench,coverage,mutants` in CI at 9352bf1 (runs/2026-12-28-reset-values.rst) |
 | bit-exact potentials against the model | every word | every bench run passes | met | same run |
 | model against double precision | 0.1% of the largest potential | 0.059% worst of six cases | met | `pytest model/tests`, 9600def |
-| coverage, lines / branches | 90% / 90% | partition 99.2% / 96.3% (24 never-addressed twiddle points excluded with their reason); top 97.3% / 91.9% | met | partition sign-off run of `make signoff` at 7f77459; top in the `--only` run at dd1b613 (the top's run of `make signoff` at 7f77459 reads the same 97.3% / 91.9%) |
+| coverage, lines / branches | 90% / 90% | partition 99.2% / 96.3% (24 never-addressed twiddle points excluded with their reason); top 97.3% / 91.9% | met | partition sign-off run of `make signoff` at 7f77459; top in the `--only` run in CI at 9352bf1 (the top's run of `make signoff` at 7f77459 reads the same 97.3% / 91.9%) |
 | mutants, all / control | 26 of 30, 14 of 20 | partition 86.7% and 85.0% killed, the survivors argued equivalent under C-23; top 100% and 95%, the control survivor u_part6.u_addr_gen.fire argued equivalent under C-13 | met | same runs |
 | partition cells at first synthesis | about 26,000 | 28,698 at depth 8 with the split read path and the Booth-digit registers (31,422 before them) | nearest depth chosen at 48c43be | partition sign-off run of `make signoff` at 7f77459 |
 | top's own cells | about 18,000 | 30,754 with the flow's mapping (buffers, scan and the 512-bit pass-through), 28,439 with buffers and ties aside (sign-off's size check); 18,528 plain at daae96a | over the estimate | top sign-off run of `make signoff` at 7f77459 |
@@ -114,8 +117,8 @@ partition and `--only lock,design,bench,coverage,mutants` at the top; the confli
 at depths 8, 16 and 32; the model's tests; the partition flow through global placement followed by
 `signoff run --early` on its database, `scripts/check_floorplan.py` and `scripts/slvt_share.py`; and
 the top's synthesis followed by `signoff run --early` on its netlist. `.ci/run` installs what it needs
-on a fresh machine and calls it. On a clean clone of commit 73a21ff with an empty HOME it passed in
-514 s (the top's mutants are the longest part).
+on a fresh machine and calls it. On a clean clone of commit 9352bf1 with an empty HOME it passed in
+516 s (the top's mutants are the longest part).
 
 ## Flow
 
