@@ -178,3 +178,15 @@ Hold figures of placed rows are before the clock tree and before hold repair. Si
 command's own worst slack over every mode and corner (its TNS is the sum of setup misses). DRC counts
 are the router's markers. Area is standard cells only, without
 the 8,427 um2 of SRAM macros. Commit (16) or (8) gives CONFLICT_DEPTH.
+
+Bench runs
+----------
+
+Runs of the top bench that changed the RTL or the bench. Items are ``signoff run --only bench``'s.
+
+=========== ================ ================================ ============================================
+commit      bench items      result                           record
+=========== ================ ================================ ============================================
+a9b4551     8 runs           3 of 8 before, 8 of 8 after      2026-12-23-bench-rounding (butterfly rounding to half-to-even)
+9352bf1     12 of 12         pass; 3 one-line faults fail     2026-12-28-reset-values (WALL, SOLVE_CYCLES, SOLVE_COUNT after rst_n; CI 516 s)
+=========== ================ ================================ ============================================
